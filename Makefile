@@ -153,17 +153,19 @@ route: $(STAMPS)/route.done
 final: $(STAMPS)/final.done
 
 # ECO
-# Timing, hold and slew repair on the routed database, with the sign-off parasitics when a sign-off
-# run has written them. It writes a flow variant of its own, so the frozen database stays as it is.
+# Timing, hold and slew repair on the routed database, with a fresh extraction. It writes a flow
+# variant of its own, so the routed database stays as it is. Its result is the hand-off database
+# that the views, the sign-off run and the own checks read.
 ECO_RESULTS = $(FLOW_DIR)/results/asap7/stettler/eco
 ECO_VARS = $(FLOW_DIR)/objects/asap7/stettler/eco/vars.sh
+HANDOFF_RESULTS = $(ECO_RESULTS)
 SIGNOFF_DIR = build/signoff/stettler
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(if $(wildcard $(ECO_RESULTS)/6_final.gds),,FORCE) | $(STAMPS)/final.done
 	@rm -f $@
 	@$(ORFS) FLOW_VARIANT=eco vars > /dev/null
 	@mkdir -p $(ECO_RESULTS) $(FLOW_DIR)/logs/asap7/stettler/eco $(FLOW_DIR)/reports/asap7/stettler/eco
-	$(call timed,. $(ECO_VARS) && BASE_RESULTS=$(RESULTS) SIGNOFF_PARASITICS=$(SIGNOFF_DIR)/parasitics \
+	$(call timed,. $(ECO_VARS) && BASE_RESULTS=$(RESULTS) \
 		openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/eco.tcl 2>&1 \
 		| tee $(FLOW_DIR)/logs/asap7/stettler/eco/6_0_eco.log,eco)
 	$(call timed,$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds,eco_final)
@@ -175,10 +177,10 @@ eco: $(STAMPS)/eco.done
 # Each Liberty view is written in a session with one corner loaded, from constraints without a
 # driving cell, which write_timing_model would count into every arc.
 VIEWS = build/views
-view_session = . $(ORFS_VARS) && VIEW=$(1) VIEW_CORNER=$(2) VIEW_MODE=$(3) VIEWS_DIR=$(VIEWS) ODB=$(RESULTS)/6_final.odb \
+view_session = . $(ORFS_VARS) && VIEW=$(1) VIEW_CORNER=$(2) VIEW_MODE=$(3) VIEWS_DIR=$(VIEWS) ODB=$(HANDOFF_RESULTS)/6_final.odb \
 	openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/views.tcl 2>&1 | tee $(VIEWS)/$(1)_$(2)_$(3).log
 
-$(STAMPS)/views.done: $(STAMPS)/views.hash $(if $(wildcard $(VIEWS)/stettler.lef),,FORCE) | $(STAMPS)/final.done
+$(STAMPS)/views.done: $(STAMPS)/views.hash $(if $(wildcard $(VIEWS)/stettler.lef),,FORCE) | $(STAMPS)/eco.done
 	@rm -f $@
 	@mkdir -p $(VIEWS)
 	@$(ORFS) vars > /dev/null
@@ -187,7 +189,7 @@ $(STAMPS)/views.done: $(STAMPS)/views.hash $(if $(wildcard $(VIEWS)/stettler.lef
 	$(call view_session,constraints,slow,func)
 	$(call view_session,constraints,slow,shift)
 	$(call view_session,abstract,slow,func)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/stettler.gds
+	cp $(HANDOFF_RESULTS)/6_final.gds $(VIEWS)/stettler.gds
 	@touch $@
 
 views: $(STAMPS)/views.done
@@ -197,15 +199,15 @@ views: $(STAMPS)/views.done
 # Every step runs, and the target fails if any of them failed.
 -include flow/own_checks.mk
 
-own_check_script = ODB=$(RESULTS)/$(2) openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/$(1) || failed=1;
+own_check_script = ODB=$(2) openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/$(1) || failed=1;
 
-signoff: final views
+signoff: eco views
 	@failed=0; \
 	signoff run signoff/stettler.toml --out $(SIGNOFF_DIR) -j $(NUM_CORES) || failed=1; \
 	$(if $(wildcard flow/own_checks.mk),$(MAKE) --no-print-directory own-checks || failed=1;, \
-		$(call own_check_script,check_floorplan.tcl,3_3_place_gp.odb) \
-		$(call own_check_script,check_vt.tcl,6_final.odb) \
-		$(call own_check_script,report_compare_select.tcl,6_final.odb)) \
+		$(call own_check_script,check_floorplan.tcl,$(RESULTS)/3_3_place_gp.odb) \
+		$(call own_check_script,check_vt.tcl,$(HANDOFF_RESULTS)/6_final.odb) \
+		$(call own_check_script,report_compare_select.tcl,$(HANDOFF_RESULTS)/6_final.odb)) \
 	exit $$failed
 
 clean-flow:

@@ -60,6 +60,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)supply_connect.tcl
 
 # DETAILED PLACEMENT
+# repair_design leaves 15% of the slew limit spare: routed wires came out up to 7.4% over the
+# placement estimate on the candidate selector's wide fan-outs
+export SLEW_MARGIN = 15
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)supply_connect.tcl
 
 # CLOCK TREE
@@ -71,12 +74,19 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)post_cts.tcl
 export CONSTRAINTS_SDC = $(SDC_FILE)
 export CTS_DELAY_CELL = BUFx2_ASAP7_75t_L
+export CTS_CLOCK_SLEW_PS = 45
+export CTS_LEAF_BIN_UM = 20
+export CTS_LEAF_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_BRANCH_TOLERANCE_PS = 10
-export CTS_BRANCH_TARGET_PERCENTILE = 80
+export CTS_BRANCH_TARGET_PERCENTILE = 75
+export CTS_BRANCH_MAX_FANOUT = 8
+# Port registers within 25 ps of the mean arrival, against sign-off's 5% of the period (44 ps)
+export PORT_CLOCK_WINDOW_PS = 25
 export SRAM_CLOCK_LEAD_PS = 40
 export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export SRAM_CLOCK_STAGE_PS = 25
 export SRAM_CLOCK_REPEATER_UM = 40
+export SRAM_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 

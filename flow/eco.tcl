@@ -9,29 +9,13 @@ source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # PARASITICS
-# The sign-off run's own extraction when there is one, else a fresh one with the same rules. Sign-off
-# names the corners as the kit does.
-set signoff_parasitics $::env(SIGNOFF_PARASITICS)
-set signoff_corners {slow SS fast FF}
+# A fresh extraction with the rules that sign-off reads, one set for both corners as the kit has one.
+# It does not read a sign-off run's parasitics, so the stage gives the same result from a clean checkout.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_0_eco_before.spef
 foreach corner $::env(CORNERS) {
-  if {![file exists $signoff_parasitics/[dict get $signoff_corners $corner].spef]} {
-    set signoff_parasitics ""
-    break
-  }
-}
-if {$signoff_parasitics ne ""} {
-  puts "Parasitics from the sign-off run in $signoff_parasitics"
-} else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/6_0_eco_before.spef
-}
-foreach corner $::env(CORNERS) {
-  if {$signoff_parasitics ne ""} {
-    read_spef -corner $corner $signoff_parasitics/[dict get $signoff_corners $corner].spef
-  } else {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_before.spef
-  }
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_before.spef
 }
 
 proc report_state {label} {
@@ -124,7 +108,10 @@ puts "ECO: [dict size $moved] cells new, resized or moved, $touched nets to rero
 global_route -end_incremental
 
 # ROUTE AND FILL
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+# With nothing changed the routing stands, and only the fillers go back.
+if {$touched} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -7,9 +7,11 @@ foreach corner $::env(CORNERS) {
 puts "\nFINAL TIMING (extracted, ps)"
 foreach corner $::env(CORNERS) {
   puts "Corner $corner"
-  report_worst_slack -max -corner $corner -digits 1
-  report_worst_slack -min -corner $corner -digits 1
+  report_checks -path_delay max -scenes $corner -group_path_count 1 -format end -digits 1
+  report_checks -path_delay min -scenes $corner -group_path_count 1 -format end -digits 1
 }
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 report_tns -digits 1
 puts "Setup failing endpoints: [sta::endpoint_violation_count max]"
 puts "Hold failing endpoints: [sta::endpoint_violation_count min]"

@@ -2,9 +2,11 @@
 
 RESULTS ?= build/flow/results/asap7/stettler/base
 OWN_DIR ?= build/own
-OWN_ODB ?= $(RESULTS)/6_final.odb
+# The hand-off database is the ECO stage's when the Makefile names it
+OWN_RESULTS = $(or $(HANDOFF_RESULTS),$(RESULTS))
+OWN_ODB ?= $(OWN_RESULTS)/6_final.odb
 OWN_SYNTH_ODB ?= $(RESULTS)/1_synth.odb
-OWN_SPEF ?= $(wildcard $(RESULTS)/6_final.spef)
+OWN_SPEF ?= $(wildcard $(OWN_RESULTS)/6_final.spef)
 OWN_THREADS ?= 3
 OWN_SUMMARY = $(OWN_DIR)/summary.txt
 comma := ,

@@ -84,25 +84,81 @@ set clock_root [[$block findBTerm clk] getNet]
 
 # LVT CLOCK BUFFERS
 # The tree builder's wire repair takes buffers of any flavour
-set swapped 0
-set nets [list $clock_root]
-while {[llength $nets]} {
-  set nets [lassign $nets net]
-  foreach iterm [clock_loads $net] {
-    set inst [$iterm getInst]
-    if {[is_clock_buffer $inst] || [is_clock_gate $inst]} {
-      set name [[$inst getMaster] getName]
-      if {[regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} lvt_name]} {
-        $inst swapMaster [$db findMaster $lvt_name]
-        incr swapped
+proc swap_clock_buffers_to_lvt {} {
+  set db [ord::get_db]
+  set swapped 0
+  set nets [list [[[ord::get_db_block] findBTerm clk] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [clock_loads $net] {
+      set inst [$iterm getInst]
+      if {[is_clock_buffer $inst] || [is_clock_gate $inst]} {
+        set name [[$inst getMaster] getName]
+        if {[regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} lvt_name]} {
+          $inst swapMaster [$db findMaster $lvt_name]
+          incr swapped
+        }
+        lappend nets [[output_iterm $inst] getNet]
       }
-      lappend nets [[output_iterm $inst] getNet]
     }
   }
+  puts "Clock buffers swapped to LVT: $swapped"
 }
-puts "Clock buffers swapped to LVT: $swapped"
+swap_clock_buffers_to_lvt
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# LEAF SLEW
+# Some leaf nets span far, above all where a writer's registers run along the macro row, and their
+# clock pins then exceed the slew limit. The registers of such a net are binned on a grid, and each
+# bin gets a buffer of its own at its centre, driven from the net.
+set slew_limit $::env(CTS_CLOCK_SLEW_PS)
+set bin [ord::microns_to_dbu $::env(CTS_LEAF_BIN_UM)]
+for {set round 1} {$round <= 2} {incr round} {
+  set splits {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [net_driver $net] eq "NULL"} {
+      continue
+    }
+    set registers {}
+    set worst 0.0
+    foreach iterm [clock_loads $net] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] && ![$master isBlock] && ![is_clock_gate [$iterm getInst]]} {
+        lappend registers $iterm
+        set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+      }
+    }
+    if {[llength $registers] < 2 || $worst <= $slew_limit} {
+      continue
+    }
+    set bins {}
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      dict lappend bins "[expr {$x / $bin}],[expr {$y / $bin}]" [list $iterm $x $y]
+    }
+    dict for {key members} $bins {
+      set sum_x 0
+      set sum_y 0
+      foreach member $members {
+        incr sum_x [lindex $member 1]
+        incr sum_y [lindex $member 2]
+      }
+      lappend splits [list [lmap member $members {lindex $member 0}] \
+        [ord::dbu_to_microns [expr {$sum_x / [llength $members]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $members]}]]]
+    }
+  }
+  foreach split $splits {
+    lassign $split iterms x y
+    insert_buffer -buffer_cell $::env(CTS_LEAF_BUFFER) -load_pins [lmap iterm $iterms {sta_pin $iterm}] \
+      -location [list $x $y] -buffer_name clkleaf -net_name clkleaf_net
+  }
+  estimate_parasitics -placement
+  puts "Leaf slew round $round: [llength $splits] register groups rebuffered"
+  if {![llength $splits]} {
+    break
+  }
+}
 
 # CLOCK EDITS
 proc clock_branches {root} {
@@ -172,8 +228,9 @@ proc insert_clock_buffer {iterm cell {x ""} {y ""}} {
 # BRANCH BALANCE
 # The tree builder balances the gated branches against the free ones only roughly. Each branch is
 # a clock gate with its registers, or a leaf buffer of the free tree. An early branch gets a delay
-# buffer in front of its tap. A late branch behind a chain of delay buffers skips the last of them.
-# The target sits high in the spread, so that most branches only gain delay and no net gains loads.
+# buffer in front of its tap. A late branch moves up to the net above its tap's driver, where that
+# skips a delay buffer or the net above has few loads. The target sits high in the spread, so that
+# most branches only gain delay and no trunk gains many loads.
 set delay_cell $::env(CTS_DELAY_CELL)
 set tolerance $::env(CTS_BRANCH_TOLERANCE_PS)
 register_latency_spread "Registers after the tree"
@@ -189,7 +246,7 @@ puts [format "Branch target %.1f ps" $target]
 
 # Decisions first, edits after: an insert_buffer after a plain database edit leaves the estimated
 # parasitics inconsistent (EST-0104).
-for {set round 1} {$round <= 6} {incr round} {
+for {set round 1} {$round <= 8} {incr round} {
   set delays {}
   set bypasses {}
   foreach branch [clock_branches $clock_root] {
@@ -200,11 +257,13 @@ for {set round 1} {$round <= 6} {incr round} {
     } elseif {$offset > $tolerance} {
       set net [$tap getNet]
       set driver [[net_driver $net] getInst]
-      if {![is_clock_buffer $driver] || [llength [clock_loads $net]] != 1} {
+      if {![is_clock_buffer $driver]} {
         continue
       }
       set upper_tap [input_iterm $driver]
-      if {[net_driver [$upper_tap getNet]] eq "NULL"} {
+      set upper_net [$upper_tap getNet]
+      if {[net_driver $upper_net] eq "NULL" || ([llength [clock_loads $net]] > 1
+          && [llength [clock_loads $upper_net]] >= $::env(CTS_BRANCH_MAX_FANOUT))} {
         continue
       }
       set gain [expr {[late_arrival $tap] - [late_arrival $upper_tap]}]
@@ -221,25 +280,109 @@ for {set round 1} {$round <= 6} {incr round} {
     set driver [[net_driver $net] getInst]
     set upper_net [[input_iterm $driver] getNet]
     $tap disconnect
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
     $tap connect $upper_net
+    if {[llength [clock_loads $net]] == 0} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
   }
   estimate_parasitics -placement
-  puts "Branch balance round $round: [llength $delays] branches delayed, [llength $bypasses] delay buffers skipped"
+  puts "Branch balance round $round: [llength $delays] branches delayed, [llength $bypasses] moved up"
   if {[llength $delays] + [llength $bypasses] == 0} {
     break
   }
 }
 register_latency_spread "Registers after branch balance"
 
+# PORT REGISTERS
+# Port budgets count from the registers' mean arrival, and a port register may sit at most 5% of the
+# period from it. Branch balance evens out branches, not single registers, so a port register more
+# than the window from the mean is moved one net up the tree when late, or gets a delay buffer in
+# front of its clock pin when early. One behind a clock gate with no buffer between stays, since
+# moving it above the gate would clock it ungated; it is reported. A clock gate whose enable comes
+# from a port is no port register: its arrival sits above its branch by design.
+proc port_registers {} {
+  set cells {}
+  foreach port [get_ports -filter "direction == input"] {
+    if {[get_full_name $port] in {clk scan_en} || [string match scan_in* [get_full_name $port]]} {
+      continue
+    }
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      lappend cells [$pin instance]
+    }
+  }
+  foreach port [get_ports -filter "direction == output"] {
+    if {[string match scan_out* [get_full_name $port]]} {
+      continue
+    }
+    lappend cells {*}[get_fanin -to $port -startpoints_only -only_cells -flat]
+  }
+  set registers {}
+  foreach cell $cells {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL" && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && ![is_clock_gate $inst]} {
+      dict set registers [$inst getName] [$inst findITerm CLK]
+    }
+  }
+  return [dict values $registers]
+}
+
+set port_window $::env(PORT_CLOCK_WINDOW_PS)
+set port_iterms [port_registers]
+puts "Port registers: [llength $port_iterms]"
+for {set round 1} {$round <= 4} {incr round} {
+  set mean [register_latency_spread "Registers before port round $round"]
+  set early {}
+  set late {}
+  set stuck {}
+  foreach iterm $port_iterms {
+    set offset [expr {[late_arrival $iterm] - $mean}]
+    if {$offset < -$port_window} {
+      lappend early $iterm
+    } elseif {$offset > $port_window} {
+      set driver [[net_driver [$iterm getNet]] getInst]
+      set upper_net [[input_iterm $driver] getNet]
+      if {![is_clock_buffer $driver] || [net_driver $upper_net] eq "NULL"} {
+        lappend stuck [$iterm getInst]
+        continue
+      }
+      set gain [expr {[late_arrival $iterm] - [late_arrival [input_iterm $driver]]}]
+      if {abs($offset - $gain) < abs($offset)} {
+        lappend late [list $iterm $upper_net]
+      } else {
+        lappend stuck [$iterm getInst]
+      }
+    }
+  }
+  foreach iterm $early {
+    insert_clock_buffer $iterm $delay_cell
+  }
+  foreach entry $late {
+    lassign $entry iterm upper_net
+    $iterm disconnect
+    $iterm connect $upper_net
+  }
+  estimate_parasitics -placement
+  puts "Port round $round: [llength $early] delayed, [llength $late] moved up, [llength $stuck] left\
+    ([join [lrange [lmap inst $stuck {$inst getName}] 0 4] {, }])"
+  if {[llength $early] + [llength $late] == 0} {
+    break
+  }
+}
+set mean [register_latency_spread "Registers after the port pass"]
+set worst 0.0
+foreach iterm $port_iterms {
+  set worst [expr {max($worst, abs([late_arrival $iterm] - $mean))}]
+}
+puts [format "Port registers within %.1f ps of the mean arrival (window %s ps)" $worst $port_window]
+
 # SRAM CLOCK TAPS
 # Each macro is clocked ahead of the registers that drive its inputs, so that its 50 ps input hold
 # is met mostly by the clock and not by hold buffers. It is tapped from the free-running tree at the
-# deepest net that is early enough, through a strong buffer beside that net's driver, and a second
-# one beside the pin when the two are far apart. A long unbuffered wire would be slow and, worse,
-# as slow at the fast corner as at the slow one. A tap that comes out late moves up the tree and one
-# that comes out early gets a delay buffer at the pin.
+# deepest net that is early enough, through a strong buffer beside that net's driver and repeaters
+# toward the pin. A long unbuffered wire would be slow and, worse, as slow at the fast corner as at
+# the slow one. A tap that comes out late moves up the tree and one that comes out early gets a
+# delay buffer at the pin.
 set lead $::env(SRAM_CLOCK_LEAD_PS)
 set tap_cell $::env(SRAM_CLOCK_BUFFER)
 set stage $::env(SRAM_CLOCK_STAGE_PS)
@@ -318,10 +461,19 @@ foreach entry $::sram_clock_pins {
   set box [$driver_inst getBBox]
   insert_clock_buffer $clock_iterm $tap_cell [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]
   set tap_input [input_iterm [[net_driver [$clock_iterm getNet]] getInst]]
+  # Repeaters at even steps toward the pin, the last one beside it. Each goes in right before the
+  # pin, so they are inserted in order from the tap outward.
   set distance [ord::dbu_to_microns [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]]
-  if {$distance > $::env(SRAM_CLOCK_REPEATER_UM)} {
+  set repeaters [expr {int(ceil($distance / $::env(SRAM_CLOCK_REPEATER_UM))) - 1}]
+  set start_x [ord::dbu_to_microns [$box xMin]]
+  set start_y [ord::dbu_to_microns [$box yMin]]
+  set end_x [expr {[ord::dbu_to_microns [$pin_box xMin]] - 2.0}]
+  set end_y [ord::dbu_to_microns [$pin_box yMin]]
+  for {set k 1} {$k <= $repeaters} {incr k} {
     estimate_parasitics -placement
-    insert_clock_buffer $clock_iterm $tap_cell [expr {[ord::dbu_to_microns [$pin_box xMin]] - 2.0}] [ord::dbu_to_microns [$pin_box yMin]]
+    set fraction [expr {double($k) / $repeaters}]
+    insert_clock_buffer $clock_iterm $tap_cell [expr {$start_x + $fraction * ($end_x - $start_x)}] \
+      [expr {$start_y + $fraction * ($end_y - $start_y)}]
   }
   estimate_parasitics -placement
 
@@ -332,7 +484,7 @@ foreach entry $::sram_clock_pins {
       $tap_input disconnect
       $tap_input connect [lindex $nets $level 0]
     } elseif {$arrival < $goal - $tolerance} {
-      insert_clock_buffer $clock_iterm $delay_cell [expr {[ord::dbu_to_microns [$pin_box xMin]] - 2.0}] [ord::dbu_to_microns [$pin_box yMin]]
+      insert_clock_buffer $clock_iterm $::env(SRAM_CLOCK_DELAY_CELL) $end_x $end_y
     } else {
       break
     }

@@ -273,14 +273,9 @@ set groups {
 set top_level [[$tech findLayer M7] getRoutingLevel]
 set die_middle_x [expr {($die_x0 + $die_x1) / 2}]
 set die_middle_y [expr {($die_y0 + $die_y1) / 2}]
-# The middle of the north edge lies between the left-row and the plane macros.
-set north_west $core_x0
-set north_east $core_x1
-dict for {name inst} $macros {
-  lassign [rect [$inst getBBox]] x0 y0 x1 y1
-  if {[string match u_left_ram_* $name]} { set north_west [expr {max($north_west, $x1)}] }
-  if {[string match u_plane_ram_* $name]} { set north_east [expr {min($north_east, $x0)}] }
-}
+# The specification's pin table: the north pins within 10 um of the middle of the edge.
+set north_west [expr {$die_middle_x - [ord::microns_to_dbu 10.0]}]
+set north_east [expr {$die_middle_x + [ord::microns_to_dbu 10.0]}]
 set misplaced {}
 set signal_pins 0
 set supply_layers {}
