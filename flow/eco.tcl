@@ -1,6 +1,6 @@
-source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(FLOW_HOME)/scripts/util.tcl
 source $::env(PLATFORM_TCL)
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_HOME)/scripts/read_liberty.tcl
 read_db $::env(BASE_RESULTS)/6_final.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -57,23 +57,60 @@ set cells_before [cell_state]
 set nets_before [net_pins]
 
 # REPAIR
+# The ECO mends violations only. The earlier stages' margins cover the gap between estimated and
+# extracted wires, which the extraction here has closed, and with none left the routing stands.
+set ::env(SLEW_MARGIN) 0
+set ::env(CAP_MARGIN) 0
+set ::env(SETUP_SLACK_MARGIN) 0
+set ::env(HOLD_SLACK_MARGIN) 0
+
 # Unchanged cells are locked while the new and resized ones are legalized.
-set locked {}
+proc legalize_changes {cells_before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 remove_fillers
 global_route -start_incremental
 repair_design_helper
 repair_timing_helper
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+legalize_changes $cells_before
+
+# HOLD LEFTOVERS
+# repair_timing can stop on a few hold endpoints, inserting buffers that do not reach them (RSZ-0064,
+# seen at global route on scan-in pins between two gated branches). Each endpoint still failing
+# gets a delay buffer right in front of its pin, where it delays that path alone, for up to three
+# rounds. insert_buffer needs the detailed placer set up, so this follows a legalization.
+for {set round 1} {$round <= 3} {incr round} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_property $path endpoint]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst ne "NULL" && [get_property $pin direction] eq "input"} {
+      dict set pins [get_full_name $pin] [list $pin {*}[$inst getLocation]]
+    }
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+  if {![dict size $pins]} {
+    break
+  }
+  foreach entry [dict values $pins] {
+    lassign $entry pin x y
+    insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin -buffer_name ecohold -net_name ecohold_net \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  legalize_changes $cells_before
+  puts "Hold leftovers, round $round: [dict size $pins] endpoints got a delay buffer"
 }
 
 # TOUCHED NETS
