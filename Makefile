@@ -196,14 +196,15 @@ views: $(STAMPS)/views.done
 
 # SIGN-OFF
 # From a clean checkout to GDS and views, then the sign-off command and the project's own checks.
-# Every step runs, and the target fails if any of them failed.
+# Every step runs, and the target fails if any of them failed. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv after a change that moves the main figures.
 -include flow/own_checks.mk
 
 own_check_script = ODB=$(2) openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/$(1) || failed=1;
 
 signoff: eco views
 	@failed=0; \
-	signoff run signoff/stettler.toml --out $(SIGNOFF_DIR) -j $(NUM_CORES) || failed=1; \
+	signoff run signoff/stettler.toml --out $(SIGNOFF_DIR) -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed=1; \
 	$(if $(wildcard flow/own_checks.mk),$(MAKE) --no-print-directory own-checks || failed=1;, \
 		$(call own_check_script,check_floorplan.tcl,$(RESULTS)/3_3_place_gp.odb) \
 		$(call own_check_script,check_vt.tcl,$(HANDOFF_RESULTS)/6_final.odb) \

@@ -441,9 +441,10 @@ Core size
 The core is a rectangle 1.5 times as wide as it is high, at a starting utilization of 46%, counted as synthesized
 standard-cell area plus macro area over core area. The low figure leaves room for the M7 reservation and the gather
 network. The macro area is 12,696 um2 (5 x 33.25 x 46.8, 3 x 16.72 x 42 and 2 x 16.72 x 84 um). The standard-cell
-area comes from synthesis, and with it the core, which is frozen with the RTL. Synthesis at width 3 gave 9,230 um2
-of standard cells (runs/, Placement 1), so the core is 267.408 x 178.200 um (47,652 um2) with a 2.16 um margin, and
-the die is 271.728 x 182.520 um.
+area comes from synthesis, and with it the core, which is frozen with the RTL. Synthesis of the frozen RTL at width 3
+gave 9,206 um2 of standard cells (runs/, Second pass, run 2), so the floorplan script's outline is a core of
+267.246 x 178.200 um (47,623 um2, 45.99% starting utilization, aspect 1.500) with a 2.16 um margin, and a die of
+271.566 x 182.520 um (49,566 um2).
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -481,7 +482,7 @@ the row and track grid.
 
 - South edge. The five right-row macros sit in one row, flush with the core's bottom edge, each with a pin channel of
   width c on its west side. The channels share what the macros leave of the core width, c = (W - 166.25)/5, about
-  20.2 um at the core width of 267.4 um. Slice k sits in channel k and the band directly above macro k, so the 256-bit read bus never
+  20.2 um at the core width of 267.2 um. Slice k sits in channel k and the band directly above macro k, so the 256-bit read bus never
   leaves its slice. Only the candidate broadcast, the left window, the write bus and the 8-bit row sums cross between
   slices. ``u_window_sum`` and ``u_compare_select`` sit above the middle slice.
 - North edge, west. The three left-row macros sit flush with the top edge, each with an 8 um channel on its west side.
