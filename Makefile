@@ -73,7 +73,7 @@ $(STAMPS)/final.hash: $(STAMPS)/route.hash FORCE
 $(STAMPS)/eco.hash: $(STAMPS)/final.hash FORCE
 	$(call update_hash,cat $< flow/eco.tcl; $(call config_through,VIEWS))
 
-$(STAMPS)/views.hash: $(STAMPS)/final.hash FORCE
+$(STAMPS)/views.hash: $(STAMPS)/eco.hash FORCE
 	$(call update_hash,cat $< flow/views.tcl constraints/*.sdc $(DESIGN_CONFIG))
 
 # STAGES
