@@ -73,7 +73,7 @@ $(STAMPS)/final.hash: $(STAMPS)/route.hash FORCE
 $(STAMPS)/eco.hash: $(STAMPS)/final.hash FORCE
 	$(call update_hash,cat $< flow/eco.tcl; $(call config_through,VIEWS))
 
-$(STAMPS)/views.hash: $(STAMPS)/eco.hash FORCE
+$(STAMPS)/views.hash: $(STAMPS)/final.hash FORCE
 	$(call update_hash,cat $< flow/views.tcl constraints/*.sdc $(DESIGN_CONFIG))
 
 # STAGES
@@ -154,11 +154,12 @@ final: $(STAMPS)/final.done
 
 # ECO
 # Timing, hold and slew repair on the routed database, with a fresh extraction. It writes a flow
-# variant of its own, so the routed database stays as it is. Its result is the hand-off database
-# that the views, the sign-off run and the own checks read.
+# variant of its own, so the routed database stays as it is. Its detailed route does not converge
+# on this design yet (see runs/, Second pass, run 2), so the hand-off database that the views, the
+# sign-off run and the own checks read is the routed one.
 ECO_RESULTS = $(FLOW_DIR)/results/asap7/stettler/eco
 ECO_VARS = $(FLOW_DIR)/objects/asap7/stettler/eco/vars.sh
-HANDOFF_RESULTS = $(ECO_RESULTS)
+HANDOFF_RESULTS = $(RESULTS)
 SIGNOFF_DIR = build/signoff/stettler
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(if $(wildcard $(ECO_RESULTS)/6_final.gds),,FORCE) | $(STAMPS)/final.done
@@ -180,7 +181,7 @@ VIEWS = build/views
 view_session = . $(ORFS_VARS) && VIEW=$(1) VIEW_CORNER=$(2) VIEW_MODE=$(3) VIEWS_DIR=$(VIEWS) ODB=$(HANDOFF_RESULTS)/6_final.odb \
 	openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/views.tcl 2>&1 | tee $(VIEWS)/$(1)_$(2)_$(3).log
 
-$(STAMPS)/views.done: $(STAMPS)/views.hash $(if $(wildcard $(VIEWS)/stettler.lef),,FORCE) | $(STAMPS)/eco.done
+$(STAMPS)/views.done: $(STAMPS)/views.hash $(if $(wildcard $(VIEWS)/stettler.lef),,FORCE) | $(STAMPS)/final.done
 	@rm -f $@
 	@mkdir -p $(VIEWS)
 	@$(ORFS) vars > /dev/null
@@ -202,7 +203,7 @@ views: $(STAMPS)/views.done
 
 own_check_script = ODB=$(2) openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/$(1) || failed=1;
 
-signoff: eco views
+signoff: final views
 	@failed=0; \
 	signoff run signoff/stettler.toml --out $(SIGNOFF_DIR) -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed=1; \
 	$(if $(wildcard flow/own_checks.mk),$(MAKE) --no-print-directory own-checks || failed=1;, \

@@ -4,8 +4,8 @@ patience = 3                       # flat, about 50,000 cells and ten macros
 
 [files]
 synth = "build/flow/results/asap7/stettler/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/stettler/eco/6_final.odb"
-gds = "build/flow/results/asap7/stettler/eco/6_final.gds"
+odb = "build/flow/results/asap7/stettler/base/6_final.odb"
+gds = "build/flow/results/asap7/stettler/base/6_final.gds"
 
 # MODES
 [[mode]]
