@@ -43,4 +43,13 @@ FF, before repair at placement and after it from the clock tree on. Area is the 
      - +7.8 at global route, -2.2 routed
      - 0
      - 0 (router's check)
-     - 24,106
+     - 11,410 at global route
+   * - `Second pass, run 2 <second_pass_2.rst>`_
+     - 684b91d (flow), RTL 907c798
+     - GDS and a whole sign-off run (SIGNOFF FAIL)
+     - -0.6 at global route, +9.1 routed (sign-off, SS)
+     - -0.6 at global route, 0 routed
+     - -11.2 at global route, -13.0 routed (sign-off, FF)
+     - 0
+     - 0 (sign-off drc)
+     - 11,445 at global route, 11,259 routed (sign-off's count)

@@ -6,56 +6,69 @@ and right luma and the previous frame's planes over AXI4-Stream, scores eight ca
 3 x 5 window cost (`WINDOW_WIDTH` 3), one candidate a cycle, and streams out each pixel's winning plane and cost in
 raster order.
 
-<img src="runs/first_pass_1/routed.png" width="420" alt="routed stettler: right-row macros on the south edge, left-row macros north-west, plane macros north-east">
+<img src="runs/second_pass_2/routed.png" width="420" alt="routed stettler: right-row macros on the south edge, left-row macros north-west, plane macros north-east, clock and scan pins at the middle of the north edge">
 
-Placement figures come from commit 68e1ddf (flow) on the RTL of commit 1ef3c8c, clock-tree, route and GDS figures
-from the first pass on the RTL of commit 5468c01 (its layout lacks the skid gate change of commit 907c798, not yet
-laid out), and bench figures from the head of `main`. The design is not signed off.
+The RTL is frozen at commit 907c798: the layout, the sign-off run and the specification's outline are of that RTL,
+and later RTL changes need a reason from a report, a review or a failing test. Layout and sign-off figures come from
+the second pass (runs/, Second pass, run 2), built with the flow of commit 684b91d; bench figures from the head of
+`main`. The design is not signed off: `make signoff` has run end to end once, with the verdict SIGNOFF FAIL.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock at SS with OCV, `func` | 889 ps | WNS +39.5 ps after placement (ideal clock, estimated wires) | runs/, Placement 1 |
-| Compare-select loop, worst reg-to-reg | report at each hand-off | +256.9 ps, 13 cells deep, after placement | runs/, Placement 1 |
-| Placed timing mark | WNS >= -45 ps | +39.5 ps | runs/, Placement 1 |
-| Hold at FF | >= 0 | -0.68 ps at two macro address pins (`signoff` slack; 9,712 hold buffers) | runs/, First pass, run 1 |
-| Slew | Liberty's 320 ps | 17 pins over, worst 343.7 ps | runs/, First pass, run 1 |
-| Routing DRC and antennas | none | 0 and 0 (router's checks) | runs/, First pass, run 1 |
-| Setup after routing, both modes, SS/TT/FF | >= 0 | +11.3 ps worst (`signoff` slack, extracted) | runs/, First pass, run 1 |
-| Port-register skew at SS | 5% of the period (44.45 ps) | 47.0 ps, 4 of 544 over (`signoff` clocks) | runs/, First pass, run 1 |
-| Clock skew, insertion at SS | reported | 99.8 ps skew, 408 to 508 ps insertion (routed) | runs/, First pass, run 1 |
-| Clock-pin slew at TT | <= 60 ps | 210.4 ps worst, 176 pins over (`signoff` clocks) | runs/, First pass, run 1 |
-| SRAM clock lead (R12) | about 40 ps | 37.0 to 54.7 ps at SS, mean 44.6 (routed) | runs/, First pass, run 1 |
-| Scan shift, 16 chains | every chain returns its pattern | passes on the routed netlist | runs/, First pass, run 1 |
+| Setup after routing, both modes, SS/TT/FF | >= 0 | +9.1 ps worst (`func`, SS; `signoff` slack, extracted) | runs/, Second pass, run 2 |
+| Hold, both modes | >= 0 | -13.0 ps at FF on one scan link, 4 endpoints (`signoff` slack) | runs/, Second pass, run 2 |
+| Slew | Liberty's 320 ps | 16 pins in `u_slice_2` over at FF, worst 326.9 ps (`signoff` electrical) | runs/, Second pass, run 2 |
+| Port-register skew | 5% of the period (44.45 ps) | within it at SS, TT and FF (`signoff` clocks) | runs/, Second pass, run 2 |
+| Clock-pin slew at TT | <= 60 ps | 105.5 ps worst, 80 of 12,346 pins over (`signoff` clocks) | runs/, Second pass, run 2 |
+| Clock skew, insertion at each corner | reported | SS 97.4 ps, 371 to 469 ps; TT 78.3 ps, 272 to 350 ps; FF 66.5 ps, 216 to 283 ps (own report, routed) | runs/, Second pass, run 2 |
+| SRAM clock lead (R12) | about 40 ps | 36.7 ps mean at SS, -8.1 ps worst (two macros short) | runs/, Second pass, run 2 |
+| Compare-select loop, worst reg-to-reg | report at each hand-off | +238.0 ps at SS, routed | runs/, Second pass, run 2 |
+| RTL against the final netlist | equal (`signoff` rtl) | fails: 231 registers differ, 3,791 unmatched (see Open) | runs/, Second pass, run 2 |
+| Routing DRC and antennas | none | 0 DRC (`signoff` drc), 0 router violations, 0 antennas | runs/, Second pass, run 2 |
+| Routing layers | signals M1 to M7, M7 bands free, M8 and M9 power | no global-route overflow, M7 1.45% used; `signoff` routing passes | runs/, Second pass, run 2 |
+| Static IR drop | <= 2% per rail | 1.31% (9.2 mV; `signoff`, workload activity, fed at the M9 pins) | runs/, Second pass, run 2 |
+| Power on the workload | reported | 72.8 mW, 48.6 mW of it in the macros (`signoff` power) | runs/, Second pass, run 2 |
+| Scan shift, 16 chains | every chain returns its pattern | passes on the routed netlist | runs/, Second pass, run 2 |
 | Cycles per pixel, 1024 wide | <= 9 | 8.058 (1024 x 17 frame) | bench `+test=workload` |
 | Issue-to-winner latency | <= 17 cycles | 11 | bench `+test=workload` |
-| Cells | 100,000 (150,000 at synthesis) | 70,686 at synthesis, 69,228 placed | runs/, Trial synthesis and Placement 1 |
-| Starting utilization, aspect | 46%, 1.5:1 | 46.01%, 1.501 (core 267.408 x 178.200 um) | runs/, Placement 1 |
-| SLVT share | <= 28% of cells | 10.5% at synthesis, 5.4% placed | runs/, Placement 1 |
+| Cells | 100,000 (150,000 at synthesis) | 70,476 at synthesis, 81,393 placed and routed | runs/, Second pass, run 2 |
+| Starting utilization, aspect | 46%, 1.5:1 | 45.99%, 1.500 (core 267.246 x 178.200 um, die 271.566 x 182.520 um) | runs/, Second pass, run 2 |
+| Final utilization | reported | 50.30% (cells and macros over the core) | runs/, Second pass, run 2 |
+| SLVT share | <= 28% of cells | 4.36% routed (10.1% at synthesis) | runs/, Second pass, run 2 |
 | Line and branch coverage | >= 90% | 99.8% lines, 99.7% branches | `signoff run --only coverage` |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | runs/, Mutants |
-| Routing layers | signals M1 to M7, M7 bands free, M8 and M9 power | no global-route overflow, M7 0.84% used | runs/, First pass, run 1 |
-| Static IR drop | <= 2% per rail | 1.57% VDD, 1.31% VSS (`signoff`, workload activity, fed at the M9 pins) | runs/, First pass, run 1 |
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table (doc/), the reference model, the RTL at full size, the
-self-checking bench with all ten runs passing, coverage and mutants, both modes' constraints, and the flow through
-detailed placement with our own floorplan, power grid and scan hooks, which meets the placed timing mark.
+Closed: the specification, interface and review table (doc/), the reference model, the frozen RTL at full size, the
+self-checking bench with all ten runs passing, coverage and mutants (both in CI), both modes' constraints, and the
+flow from RTL to GDS with our own floorplan, power grid, scan, clock-tree and hand-off view hooks. `make signoff` has
+run end to end on the second pass: 24 of `signoff`'s groups pass, among them equivalence with the synthesized
+netlist, crossings, gate-level simulation, placement, macros, grid, routing, DRC, LVS, corners, parasitics, power, IR
+drop, SDC, constrained and exceptions, and all 13 of our own checks pass.
 
-Open, each with its row in `signoff/pending`: the hand-off views, the ECO stage and the whole sign-off run (`make
-signoff`), which has not yet run end to end. The first pass is routed to GDS. Its sign-off run passed placement, grid,
-antennas, equivalence, crossings, LVS, corners, parasitics, power, IR drop, SDC, constrained and exceptions,
-gate-level simulation after a bench fix, and setup in every mode and corner. It misses hold by 0.68 ps, slew at 17
-pins, the clock-pin slew limit and the port-register skew. Routing and DRC passed too; the run's verdict is SIGNOFF FAIL, and its RTL comparison fails because the layout predates commit 907c798.
-The RTL is not frozen yet: the freeze waits for a run on the current RTL that shows no further RTL fault. The design
-is not signed off. Flat timing across a hierarchy does not apply, because `stettler` is one flat block.
+Open, each with its row in `signoff/pending` (verdict SIGNOFF FAIL):
 
-Our own checks beside `signoff`: the scan shift simulation through every chain (passes on the placed, clock-tree and
-routed databases), the four-state reset simulation with idle inputs (in CI), the floorplan and scan check, the SLVT
-share, utilization, clock skew, insertion delay and SRAM clock lead, and the compare-select path report. `make
-own-checks` runs them on a database.
+- slack: hold at FF misses by 13.0 ps on one scan link between two gated branches of the plane writer, where repair
+  at global route stopped.
+- electrical: 16 pins in `u_slice_2` up to 326.9 ps against 320 ps.
+- clocks: clock-pin slew at TT up to 105.5 ps against 60 ps on the right-row writer's leaves, whose buffers sit
+  across a macro from their registers.
+- rtl: the comparison of the RTL with the final netlist fails. For the sequencer, an own Yosys probe
+  (`scripts/sequencer_induction.sh`) shows the differing registers are equal by induction but not register by
+  register, so synthesis optimized them for reachable states only; the rest of the failing points is not analysed.
+- The ECO stage (`make eco`) does not converge in detailed routing on this design, so the routed database is the
+  hand-off one and the misses above stand.
+- Weaknesses: scan chains are stitched by location only (9,310 hold buffers, mostly on scan links across clock
+  branches), and two SRAM clock taps miss their 40 ps lead.
+
+Flat timing across a hierarchy does not apply, because `stettler` is one flat block.
+
+Our own checks beside `signoff` (`make own-checks`): the scan shift simulation through every chain, the four-state
+reset simulation with idle inputs (also in CI), the floorplan and scan check, the SLVT share, utilization, clock skew,
+insertion delay and SRAM clock lead at each corner and mode, and the compare-select path report.
 
 ## Using it
 
@@ -72,7 +85,8 @@ flow through global placement with its checks, `signoff run --early` on the plac
 scan, four-state reset and threshold-voltage checks, and ends with a passed/failed count.
 
 Other targets, by stage: `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `final`, `eco`, `views`,
-`signoff` (everything from a clean checkout, then `signoff run` and `own-checks`), and the reports `place-report`,
+`signoff` (everything from a clean checkout to GDS and views, then `signoff run` and `own-checks`;
+`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), and the reports `place-report`,
 `images` and `own-checks`. Results are under `build/flow/`, `build/views/`, `build/own/` and `build/signoff/`. The bench cases in `tests/cases/` are generated by `python3 model/make_cases.py`.
 
 ## Layout of the repository
