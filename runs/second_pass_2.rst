@@ -128,8 +128,10 @@ The misses, each in ``signoff/pending``:
   ``pass_base``, ``pass_x``, ``pass_y``, ``pass_slot``) and the registers computed from them. An own probe with
   Yosys on ``rtl/sequencer.sv`` alone (read_slang, then ``synth``, against the same RTL after ``proc`` and ``opt``)
   shows the same set: ``equiv_simple`` fails on exactly these registers, and ``equiv_induct`` then proves all 380
-  points. So synthesis changed their next-state functions only in states that no run reaches, a sequential
-  optimization that a register-by-register comparison cannot follow. That probe covers the sequencer alone; the
+points. Cut down step by step, the register-by-register failure appears with Yosys's flip-flop enable and reset
+extraction (``opt_dff``) and is gone with ``opt_dff -nodffe -nosdff``. So the synthesized sequencer is proved equal
+to its RTL by induction, and a register-by-register proof fails on it after that extraction; why the extraction changes
+the next-state functions that such a proof sees was not worked out. That probe covers the sequencer alone; the
   plane macros' write enables, the reprojector's ``stage*_deltas`` (present only in the RTL) and the unmatched
   registers elsewhere were not analysed. Gate-level simulation of all ten bench runs passes on the routed netlist.
 
@@ -185,4 +187,5 @@ Weaknesses found and not yet mended
   limit left two macros without their lead.
 - The ECO stage does not converge in detailed routing on this design, so the last violations cannot be mended on the
   routed database yet.
-- The rtl check fails, and its cause is shown for the sequencer only.
+- The rtl check fails; the probe locates the sequencer's part of it at ``opt_dff``'s extraction, and the rest is
+  not analysed.

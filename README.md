@@ -57,8 +57,9 @@ Open, each with its row in `signoff/pending` (verdict SIGNOFF FAIL):
 - clocks: clock-pin slew at TT up to 105.5 ps against 60 ps on the right-row writer's leaves, whose buffers sit
   across a macro from their registers.
 - rtl: the comparison of the RTL with the final netlist fails. For the sequencer, an own Yosys probe
-  (`scripts/sequencer_induction.sh`) shows the differing registers are equal by induction but not register by
-  register, so synthesis optimized them for reachable states only; the rest of the failing points is not analysed.
+  (`scripts/sequencer_induction.sh`) proves the synthesized module equal to its RTL by induction, while a
+  register-by-register proof fails on the same registers after Yosys's enable and reset extraction (`opt_dff`); the
+  rest of the failing points is not analysed.
 - The ECO stage (`make eco`) does not converge in detailed routing on this design, so the routed database is the
   hand-off one and the misses above stand.
 - Weaknesses: scan chains are stitched by location only (9,310 hold buffers, mostly on scan links across clock
