@@ -53,3 +53,12 @@ FF, before repair at placement and after it from the clock tree on. Area is the 
      - 0
      - 0 (sign-off drc)
      - 11,445 at global route, 11,259 routed (sign-off's count)
+   * - `Trial run 3 <trial_run_3.rst>`_
+     - trial hooks on 890d150, RTL 907c798
+     - GDS, no sign-off run
+     - -1.1 at global route, +13.7 routed (flow)
+     - -1.1 at global route, 0 routed
+     - +9.0 at global route, -20.3 routed (flow, FF)
+     - 0
+     - 0 (router's check)
+     - not read

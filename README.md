@@ -62,6 +62,8 @@ Open, each with its row in `signoff/pending` (verdict SIGNOFF FAIL):
   rest of the failing points is not analysed.
 - The ECO stage (`make eco`) does not converge in detailed routing on this design, so the routed database is the
   hand-off one and the misses above stand.
+- A trial from the clock tree on (runs/, Trial run 3) moved leaf clock buffers beside their registers and widened the
+  slew margin at global route; routed hold got worse (-20.3 ps, 39 endpoints), so those hooks are not in the flow.
 - Weaknesses: scan chains are stitched by location only (9,310 hold buffers, mostly on scan links across clock
   branches), and two SRAM clock taps miss their 40 ps lead.
 
