@@ -71,9 +71,9 @@ $(STAMPS)/final.hash: $(STAMPS)/route.hash FORCE
 	$(call update_hash,cat $< flow/final.tcl; $(call config_through,ECO))
 
 $(STAMPS)/eco.hash: $(STAMPS)/final.hash FORCE
-	$(call update_hash,cat $< flow/eco.tcl; $(call config_through,VIEWS))
+	$(call update_hash,cat $< flow/eco.tcl constraints/*.sdc; $(call config_through,VIEWS))
 
-$(STAMPS)/views.hash: $(STAMPS)/final.hash FORCE
+$(STAMPS)/views.hash: $(STAMPS)/eco.hash FORCE
 	$(call update_hash,cat $< flow/views.tcl constraints/*.sdc $(DESIGN_CONFIG))
 
 # STAGES
@@ -153,24 +153,33 @@ route: $(STAMPS)/route.done
 final: $(STAMPS)/final.done
 
 # ECO
-# Timing, hold and slew repair on the routed database, with a fresh extraction. It writes a flow
-# variant of its own, so the routed database stays as it is. The nets that it changed are rerouted
-# in a session of its own. Its router still reports violations on wiring that it only reads back
-# (run record "ECO stage"), so the hand-off database that the views, the sign-off run and the own
-# checks read is the routed one.
+# Hold repair on the routed database by swapping cells to a slower flavour of the same footprint
+# (flow/eco.tcl), so no wire changes. It writes a flow variant of its own, so the routed database
+# stays as it is, and the variant's final report and GDS are the hand-off that the views, the
+# sign-off run and the own checks read. The repair session times the functional mode at FF, with
+# scan_en held low as the SoC and sign-off hold it, and six sessions check the result at each
+# corner in both modes.
 ECO_RESULTS = $(FLOW_DIR)/results/asap7/stettler/eco
 ECO_VARS = $(FLOW_DIR)/objects/asap7/stettler/eco/vars.sh
-eco_session = . $(ECO_VARS) && BASE_RESULTS=$(RESULTS) ECO_STEP=$(1) \
-	openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/eco.tcl 2>&1 \
-	| tee $(FLOW_DIR)/logs/asap7/stettler/eco/6_0_eco_$(1).log
-HANDOFF_RESULTS = $(RESULTS)
+ECO_LOGS = $(FLOW_DIR)/logs/asap7/stettler/eco
+eco_session = . $(ECO_VARS) && BASE_RESULTS=$(RESULTS) ECO_STEP=$(1) ECO_CORNER=$(2) FLOW_MODE_SDC=constraints/$(3).sdc \
+	SCAN_EN_FREE=0 openroad -no_init -no_splash -threads $(4) -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco_$(1)_$(2)_$(3).log 2>&1
+# The checks run side by side, two threads each, and each fails on its own
+ECO_CHECKS = SS:func TT:func FF:func SS:shift TT:shift FF:shift
+eco_checks = pids=; for check in $(ECO_CHECKS); do \
+	( $(call eco_session,check,$${check%:*},$${check#*:},2) ) & pids="$$pids $$!"; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	{ grep -h "ECO CHECK PASS\|FLW-" $(ECO_LOGS)/6_0_eco_check_*.log || true; }; test $$status -eq 0
+HANDOFF_RESULTS = $(ECO_RESULTS)
+HANDOFF_VARS = $(ECO_VARS)
 SIGNOFF_DIR = build/signoff/stettler
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(if $(wildcard $(ECO_RESULTS)/6_final.gds),,FORCE) | $(STAMPS)/final.done
 	@rm -f $@
 	@$(ORFS) FLOW_VARIANT=eco vars > /dev/null
-	@mkdir -p $(ECO_RESULTS) $(FLOW_DIR)/logs/asap7/stettler/eco $(FLOW_DIR)/reports/asap7/stettler/eco
-	$(call timed,$(call eco_session,repair) && $(call eco_session,route),eco)
+	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(FLOW_DIR)/reports/asap7/stettler/eco
+	$(call timed,$(call eco_session,repair,FF,func,$(NUM_CORES)) && grep -h "^Swap\|^ECO" $(ECO_LOGS)/6_0_eco_repair_FF_func.log \
+		&& $(eco_checks),eco)
 	$(call timed,$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds,eco_final)
 	@touch $@
 
@@ -182,13 +191,13 @@ eco: $(STAMPS)/eco.done
 # back against the hand-off database, so that make views fails on a view that is missing, empty
 # or short of a pin, an arc, an obstruction or a band.
 VIEWS = build/views
-view_session = . $(ORFS_VARS) && VIEW=$(1) VIEW_CORNER=$(2) VIEW_MODE=$(3) VIEWS_DIR=$(VIEWS) ODB=$(HANDOFF_RESULTS)/6_final.odb \
+view_session = . $(HANDOFF_VARS) && VIEW=$(1) VIEW_CORNER=$(2) VIEW_MODE=$(3) VIEWS_DIR=$(VIEWS) ODB=$(HANDOFF_RESULTS)/6_final.odb \
 	openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/views.tcl 2>&1 | tee $(VIEWS)/$(1)_$(2)_$(3).log
 
-$(STAMPS)/views.done: $(STAMPS)/views.hash $(if $(wildcard $(VIEWS)/stettler.lef),,FORCE) | $(STAMPS)/final.done
+$(STAMPS)/views.done: $(STAMPS)/views.hash $(if $(wildcard $(VIEWS)/stettler.lef),,FORCE) | $(STAMPS)/eco.done
 	@rm -f $@
 	@mkdir -p $(VIEWS)
-	@$(ORFS) vars > /dev/null
+	@$(ORFS) FLOW_VARIANT=eco vars > /dev/null
 	$(call view_session,timing,slow,func)
 	$(call view_session,timing,fast,func)
 	$(call view_session,constraints,slow,func)
@@ -198,8 +207,8 @@ $(STAMPS)/views.done: $(STAMPS)/views.hash $(if $(wildcard $(VIEWS)/stettler.lef
 	@touch $@
 
 views: $(STAMPS)/views.done
-	@$(ORFS) vars > /dev/null
-	. $(ORFS_VARS) && VIEWS_DIR=$(VIEWS) ODB=$(HANDOFF_RESULTS)/6_final.odb \
+	@$(ORFS) FLOW_VARIANT=eco vars > /dev/null
+	. $(HANDOFF_VARS) && VIEWS_DIR=$(VIEWS) ODB=$(HANDOFF_RESULTS)/6_final.odb \
 		openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_views.tcl 2>&1 | tee $(VIEWS)/check_views.log
 
 # SIGN-OFF
@@ -210,7 +219,7 @@ views: $(STAMPS)/views.done
 
 own_check_script = ODB=$(2) openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/$(1) || failed=1;
 
-signoff: final views
+signoff: eco views
 	@failed=0; \
 	signoff run signoff/stettler.toml -D flow=$(FLOW_DIR) --out $(SIGNOFF_DIR) -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed=1; \
 	$(if $(wildcard flow/own_checks.mk),$(MAKE) --no-print-directory own-checks || failed=1;, \

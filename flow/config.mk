@@ -119,6 +119,13 @@ export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)final.tcl
 
 # ECO
-export ECO_HOLD_CELL = BUFx2_ASAP7_75t_L
+# The hold ECO swaps cells on the paths of the last hold misses to the RVT flavour of the same
+# footprint, so the ECO variant alone loads that flavour (flow/eco.tcl gives the reason).
+ifeq ($(FLOW_VARIANT),eco)
+export ASAP7_USE_VT = LVT SLVT RVT
+endif
+# Hold target of the ECO at each sign-off corner, and the setup slack that a swap must leave
+export ECO_HOLD_TARGET_PS = 3
+export ECO_SETUP_FLOOR_PS = 10
 
 # VIEWS

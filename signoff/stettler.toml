@@ -6,10 +6,11 @@ patience = 3                       # flat, about 50,000 cells and ten macros
 [vars]
 flow = "build/flow"
 
+# The layout is the hold ECO's, which swaps cells on the routed database (make eco)
 [files]
 synth = "$flow/results/asap7/stettler/base/1_2_yosys.v"
-odb = "$flow/results/asap7/stettler/base/6_final.odb"
-gds = "$flow/results/asap7/stettler/base/6_final.gds"
+odb = "$flow/results/asap7/stettler/eco/6_final.odb"
+gds = "$flow/results/asap7/stettler/eco/6_final.gds"
 
 # MODES
 [[mode]]
