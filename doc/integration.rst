@@ -8,10 +8,10 @@ the camera-to-encoder buses cross over both on reserved M7 tracks. These notes g
 instances and to close timing, power and test around them. Ports, protocols and the reset are defined in the
 Stettler-SME interface, and the physical plan in the Stettler-SME specification.
 
-The design is not signed off. The hand-off database and views are those of the closure pass's run 5 (runs/,
-Closure pass, run 5), whose sign-off run ended in SIGNOFF FAIL. The section Measured figures gives that run's
-figures, apart from the timing models' arcs, which are still those of the second pass, run 2, and say so. Figures
-that rest on the typical-only SRAM models are estimates.
+The design is signed off. The hand-off database and views are those of the hold ECO, run 6 (runs/, Hold ECO, run 6):
+the routed database of the closure pass's run 5 with eight cells swapped to the RVT flavour of the same footprint.
+Its sign-off run gave SIGNOFF PASS, and the section Measured figures gives that run's figures. Figures that rest on
+the typical-only SRAM models are estimates.
 
 Hand-off views
 --------------
@@ -32,7 +32,9 @@ passes (the views check, ``scripts/check_views.tcl``).
    * - ``stettler_slow.lib``, ``stettler_fast.lib``
      - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each written with one corner loaded
    * - ``stettler.v``
-     - the routed netlist, without taps and fillers
+     - the routed netlist, without taps and fillers. It uses cells of all three of the kit's flavours: LVT as the
+       base, SLVT (4.75% of the cells) and 8 RVT cells from the hold ECO, so flat timing and stream-out at the SoC
+       need the kit's RVT Liberty, LEF and GDS beside the LVT and SLVT ones.
    * - ``stettler_slow.spef``, ``stettler_fast.spef``
      - extracted parasitics. ASAP7 has one extraction rule set, so both files hold the same extraction.
    * - ``stettler_func.sdc``, ``stettler_shift.sdc``
@@ -225,9 +227,10 @@ Port timing is budgeted in the Stettler-SME interface, section Port timing, with
 clock arrival at the block's registers. The models count from the ``clk`` pin instead and contain the insertion delay,
 so the mean arrival M of the corner converts them. An input's setup arc plus M is the time the input takes inside the
 block, its hold arc less M is the hold it needs after the mean arrival, and an output's clock-to-output arc less M is
-its delay after the mean arrival. At SS, before derates, the largest setup at the luma inputs (-0.3 ps) takes 387.7 ps
-inside against the 534 ps that the 355 ps budget leaves, and the largest clock-to-output (686.8 ps) comes 298.8 ps
-after the mean arrival against the 444 ps that the 445 ps budget leaves. Every port is registered at the edge, and no
+its delay after the mean arrival. At SS, before derates, with M = 384.7 ps (own clock report, run 6), the largest setup at
+the luma inputs (27.4 ps, ``s_left_tvalid``) takes 412.1 ps inside against the 534 ps that the 355 ps budget leaves,
+and the largest clock-to-output apart from ``scan_out`` (650.8 ps, ``m_disp_tlast``) comes 266.1 ps after the mean
+arrival against the 444 ps that the 445 ps budget leaves. Every port is registered at the edge, and no
 port path goes through a macro.
 
 The models hold a setup and a hold arc to ``clk`` at every input and a clock-to-output arc at every output, apart
@@ -271,9 +274,8 @@ The port arcs of the models do not depend on the macros, because no port path re
 Open misses
 -----------
 
-The hand-off database is the routed one of run 5. Its sign-off run failed five groups only on pending rows that no
-longer had a miss under them, and those groups passed on a rerun of that database with the rows removed. The misses
-below stand in the pending list of the sign-off configuration.
+The hand-off database is the hold ECO's of run 6, and its sign-off run passed every group. The one miss below stands
+in the pending list of the sign-off configuration, as an own test that ``signoff`` does not judge.
 
 .. list-table::
    :header-rows: 1
@@ -281,18 +283,13 @@ below stand in the pending list of the sign-off configuration.
 
    * - Check
      - Miss
-   * - slack
-     - Hold misses at FF by up to 4.0 ps on three scan paths in both modes, ``scan_in[13]`` and ``scan_in[14]`` into
-       the first flops of their chains and one link inside chain ``right_write_data``. They are shift paths, and
-       hold at SS and TT is met. Until this is mended, the SoC must hold its scan inputs at least 4 ps longer
-       after the clock than the budget of the Stettler-SME interface, section Port timing, asks at FF. The link inside
-       the chain (-1.9 ps) is the block's own, and a shift test at FF may fail on it.
    * - power_up (own)
      - After power-up, a reset does not clear the frame limits, and a first frame can take a stale read (the
        interface, section Reset).
 
-The ECO stage that would repair the hold misses does not converge in detailed routing, so they stand in the hand-off
-database.
+The scan inputs meet hold at FF with +3.0 ps to spare after the ECO (``u_plane_writer.return_high[0]`` from
+``scan_in[14]``), so the SoC's scan drivers have little margin against the budget of the Stettler-SME interface,
+section Port timing, at FF.
 
 Measured figures
 ----------------
@@ -306,43 +303,43 @@ Measured figures
      - Source
    * - register clock arrival at SS, min / mean / max (skew)
      - 360.5 / 384.7 / 430.8 ps (70.3 ps)
-     - own clock report, run 5
+     - own clock report, run 6
    * - register clock arrival at TT, min / mean / max (skew)
      - 263.4 / 282.7 / 318.2 ps (54.7 ps)
-     - own clock report, run 5
+     - own clock report, run 6
    * - register clock arrival at FF, min / mean / max (skew)
      - 208.9 / 225.5 / 256.9 ps (48.0 ps)
-     - own clock report, run 5
+     - own clock report, run 6
    * - insertion delay of ``clk`` in the SS model, as the views check prints it (min rise, min fall, max rise, max fall)
      - 280.6 / 314.4 / 388.7 / 419.7 ps
-     - views of run 5
+     - views of run 6
    * - insertion delay of ``clk`` in the FF model, same order
      - 174.1 / 180.5 / 240.6 / 252.0 ps
-     - views of run 5
+     - views of run 6
    * - largest setup / hold at the inputs, SS model
-     - -0.3 ps (``s_left_tvalid``) / 318.2 ps (``m_disp_tready``)
-     - views of second pass, run 2, not reread
-   * - largest clock-to-output at 4 fF, SS model
-     - 686.8 ps (``m_disp_tuser``)
-     - views of second pass, run 2, not reread
+     - 27.4 ps (``s_left_tvalid``) / 279.3 ps (``m_disp_tready``)
+     - views of run 6, ``scripts/report_model_arcs.py``
+   * - largest clock-to-output at 4 fF, SS model, apart from ``scan_out`` (``scan_out``)
+     - 650.8 ps (``m_disp_tlast``) (679.7 ps, ``scan_out[2]``)
+     - views of run 6, ``scripts/report_model_arcs.py``
    * - largest setup / hold at the inputs, FF model
-     - -9.5 ps (``s_plane_tvalid``) / 187.6 ps (``m_disp_tready``)
-     - views of second pass, run 2, not reread
-   * - largest clock-to-output at 4 fF, FF model
-     - 401.5 ps (``m_disp_tuser``)
-     - views of second pass, run 2, not reread
+     - 10.6 ps (``s_left_tvalid``) / 163.8 ps (``m_disp_tready``)
+     - views of run 6, ``scripts/report_model_arcs.py``
+   * - largest clock-to-output at 4 fF, FF model, apart from ``scan_out`` (``scan_out``)
+     - 376.5 ps (``m_disp_tlast``) (396.6 ps, ``scan_out[2]``)
+     - views of run 6, ``scripts/report_model_arcs.py``
    * - static IR drop, VSS / VDD (0.70 V, workload)
      - 1.09% (7.63 mV) / 1.04% (7.31 mV), estimate
-     - sign-off rerun on run 5's database
+     - sign-off, run 6
    * - power on the workload at TT, of it in the macros
      - 72.59 mW, 48.59 mW, estimate
-     - sign-off rerun on run 5's database
+     - sign-off, run 6
    * - macro power in the drop analysis, 64x256 and 256x64 / 256x128
      - 4.66 / 5.66 mW each, estimate
      - sign-off configuration (Liberty's 3.16 mW plus the specification's figure)
    * - setup / hold slack, worst over both modes and corners
-     - +2.2 ps (SS) / -4.0 ps (FF)
-     - sign-off, run 5
+     - +2.2 ps (SS) / +3.0 ps (FF)
+     - sign-off, run 6
 
-The setup and hold values of the models exclude the ``scan_en`` and ``scan_in`` arcs, which matter in the shift mode
-only. The largest ``scan_en`` setup is 2,471.1 ps at SS and 1,561.4 ps at FF.
+The setup and hold values of the models exclude the ``scan_en`` and ``scan_in`` arcs, and the clock-to-output values
+give ``scan_out`` apart, since these matter in the shift mode only. The largest ``scan_en`` setup is 2,576.6 ps at SS and 1,522.7 ps at FF (views of run 6).

@@ -264,3 +264,11 @@ which is an estimate and was not run. By that estimate the rail vias are a small
 of it is not explained. The drop rose by
 42% on gcd, and the block's much higher current density would have to be checked before its grid changes. The ASAP7
 deck was not run to completion on either gcd layout, and its V1 section has no density or cut-count rule.
+
+The stage replaced
+------------------
+
+``make eco`` no longer inserts buffers or reroutes. From commit 0249a15 it mends hold misses by swapping cells on
+their paths to the RVT flavour of the same footprint, with no wire changed (runs/, Hold ECO, run 6). The rerouting
+stage described above is in the repository's history up to commit 948ac36, and it still does not converge on this
+block. A miss that needs new cells, such as a setup or slew miss on the routed database, has no working ECO.

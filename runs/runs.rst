@@ -80,3 +80,12 @@ FF, before repair at placement and after it from the clock tree on. Area is the 
      - 0
      - 0 (sign-off drc, 107 of 532 windows)
      - not read at global route, 11,001 routed (sign-off's count)
+   * - `Hold ECO, run 6 <hold_eco_6.rst>`_
+     - 0249a15 (ECO on run 5's routed database), RTL 907c798
+     - GDS of the ECO variant and a whole sign-off run (SIGNOFF PASS)
+     - +2.2 routed (sign-off, SS)
+     - 0 routed
+     - +3.0 routed (sign-off, FF)
+     - 0 (no wire changed)
+     - 0 (sign-off drc, 107 of 532 windows)
+     - 11,001 routed (sign-off's count)

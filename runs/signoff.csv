@@ -7,7 +7,7 @@ stettler,core_area_um2,47623.2
 stettler,die_area_um2,49566.2
 stettler,excepted_endpoints,0
 stettler,exceptions,1
-stettler,hold_slack_ns,-0.004008
+stettler,hold_slack_ns,0.003014
 stettler,period_ns,0.889
 stettler,power_mw,72.5912
 stettler,setup_slack_ns,0.002172

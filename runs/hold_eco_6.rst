@@ -1,0 +1,151 @@
+Hold ECO, run 6: threshold swaps on the routed database of run 5, and sign-off
+===============================================================================
+
+The routed database of run 5 (runs/, Closure pass, run 5) missed hold at FF by up to 4.0 ps on three scan endpoints.
+This run mends them on that database with the ECO stage of commit 0249a15 (``make eco``, ``flow/eco.tcl``), and signs
+the result off with one ``make signoff`` from a clean clone of that commit. The RTL is 907c798, and every stage up to
+GDS is run 5's, taken over by content hash. The excerpts below are in ``hold_eco_6/``.
+
+Why the stage swaps flavours
+----------------------------
+
+The ECO stage before this one inserted buffers and rerouted their nets, and its detailed route never converged on
+this block (runs/, ECO stage). The three misses need 2 to 7 ps each, and each path holds buffers that the flow
+inserted for hold (``hold12633``, ``input381``, ``hold14728`` and others, all ``BUFx2_ASAP7_75t_L``). ASAP7's RVT
+flavour of a cell has the LVT cell's footprint and pin shapes: the two LEF macros differ only in the threshold
+implant layers (``LVTN``, ``LVTP`` against ``RVTN``, ``RVTP``) of the obstruction, which we compared for
+``BUFx2``. A swap from LVT to RVT therefore slows the cell by a few picoseconds at FF and moves no cell and no wire,
+so the routed wiring and its extraction stay valid and no router runs.
+
+The stage
+---------
+
+``make eco`` runs, with the variables of the flow variant ``eco``, which alone adds RVT to ``ASAP7_USE_VT``:
+
+- a repair session at FF in ``func``, with ``scan_en`` held low as sign-off holds it. It reads ``6_final.odb`` and
+  ``6_final.spef`` of run 5, adds the RVT LEF, and for each hold endpoint under the target (3 ps) swaps one cell
+  at a time on its worst path: buffers and inverters nearest the endpoint first, then the launching flip-flop. A
+  swap stays only if the endpoint's hold slack grows, the setup slack through the cell (and into it, for a
+  flip-flop) stays above 10 ps and no slew or capacitance violation is added; otherwise it is undone. It writes
+  ``6_1_fill.odb`` of the variant and the list of swaps.
+- six check sessions, one for each corner (SS, TT, FF) and mode (``func``, ``shift``), each failing on a setup or
+  hold miss, a slew or capacitance violation, or a swapped cell with less than 10 ps of setup slack through it.
+- the flow's own final report and GDS merge on the variant (``do-6_report do-gds``), whose RVT cells come from the
+  platform's RVT GDS.
+
+The views, the sign-off run and the own checks now read the variant's database and GDS.
+
+Each session loads one corner and one mode, as sign-off does. The first trial read the SDC before the parasitics,
+and the scan-in endpoints read 7 ps worse than sign-off's (-11.0 against -4.0 ps at FF): the SDC's port budgets count
+from the register nearest the registers' mean clock arrival, measured when the SDC is read, and without parasitics
+another register was chosen. The stage reads the parasitics first, and its figures before the ECO then equal
+sign-off's to 0.1 ps on all three endpoints (``hold_eco_6/eco_repair.txt``). A second trial with buffers alone left
+``right_write_data[177]`` at +0.3 ps, under the target, and the stage stopped with its error FLW-0011: that path has
+one buffer between two flip-flops. The launching flip-flop became the last candidate after that.
+
+Swaps
+-----
+
+Eight cells were swapped (``hold_eco_6/eco_repair.txt``), hold slack at FF in ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Before (ps)
+     - After (ps)
+     - Cells swapped to RVT
+   * - ``plane_ram_wdata[103]`` SI, from ``scan_in[13]``
+     - -4.0
+     - +3.5
+     - ``hold12633``, ``input381``, ``hold12632`` (``BUFx2``)
+   * - ``u_plane_writer.return_high[0]`` SI, from ``scan_in[14]``
+     - -3.3
+     - +3.0
+     - ``hold13934``, ``input382`` (``BUFx2``)
+   * - ``right_write_data[177]`` SI, from ``right_write_data[241]``
+     - -1.9
+     - +7.2
+     - ``hold14728`` (``BUFx2``), then the launching flip-flop ``right_write_data[241]`` (``SDFHx1``)
+   * - ``u_reprojector.g_entry[4].value[1]`` SI
+     - +2.9
+     - +5.4
+     - ``place10648`` (``BUFx3``)
+
+The setup slack through every swapped cell is at least 316 ps at FF and 225 ps at SS in ``func``. The six checks
+passed (``hold_eco_6/eco_checks.txt``): setup +2.2 ps at SS, hold +3.0 ps at FF, +10.4 ps at TT and +11.4 ps at SS,
+the same in ``shift``, and no slew or capacitance violation. The stage took 202 s, and the final report and GDS
+604 s.
+
+The check sessions were seen to fail on a bad input: given run 5's routed database without the swaps as the ECO
+result, the FF ``func`` check stopped with FLW-0013, hold (``hold_eco_6/eco_check_bad_input.txt``).
+
+A comparison of run 5's ``6_final.odb`` with the variant's, instance by instance (master, location, orientation)
+and net by net (wire length and shape count), found the 8 masters changed, no instance moved, added or removed
+among 846,397, and no net of 79,062 with a changed wire. That comparison was a script run once and is not in the
+repository. The layout picture of run 5 (``closure_5/routed.png``) therefore stands for this run.
+
+The flow's own final report of the variant gives setup +2.2 ps at its slow corner and hold +3.0 ps at its fast one
+(``hold_eco_6/final_timing.txt``).
+
+Sign-off
+--------
+
+``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` ran in a clean clone of 0249a15 with its ``build`` folder
+linked to the flow folder above, so every stage up to the ECO was taken over by content hash. It built the views
+from the ECO database (the views check passed every item), ran ``signoff run`` with 12 jobs and ``make
+own-checks``, and exited with status 0 after about 51 minutes. The clone has no lock folder beside it, so ``lock``
+was not applicable there; ``signoff lock`` in the working checkout passes. The verdict
+(``hold_eco_6/signoff_run.txt``)::
+
+   SIGNOFF PASS stettler: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Run 5
+     - This run
+   * - slack, setup
+     - +2.2 ps at SS (``func``)
+     - +2.2 ps at SS (``func``), the same path
+   * - slack, hold
+     - -4.0 ps at FF on 3 endpoints, both modes
+     - +3.0 ps at FF (``u_plane_writer.return_high[0]`` SI), +10.4 ps at TT, +11.4 ps at SS, both modes
+   * - rtl, equiv, gatesim
+     - failed on stale pending rows, passed on a rerun
+     - pass (6, 6 and 20 items)
+   * - power, ir
+     - failed on stale pending rows, passed on a rerun
+     - pass: 72.59 mW at TT, the drop within 2% on both rails
+   * - lvs, drc, routing, clocks, electrical, structure and the rest
+     - pass
+     - pass (drc on 107 of 532 windows at the default seed)
+
+The figures written to ``runs/signoff.csv`` are run 5's apart from hold, now +3.0 ps: setup +2.2 ps, 72.59 mW,
+11,001 um2 of cell area, 540,018 um of wire, 71,529 synthesized cells, die 49,566 um2, 8.058 cycles per pixel and
+a winner latency of 11 cycles.
+
+Own checks
+----------
+
+``make own-checks`` passed all 13 (``hold_eco_6/own_checks.txt``), on the ECO database. The scan shift simulation
+returned every chain's pattern on the routed netlist with the RVT cells, and the floorplan and scan check passed.
+The clock reports equal run 5's to 0.1 ps at every corner (SS 360.5 / 384.7 / 430.8 ps, skew 70.3 ps; TT skew
+54.7 ps; FF skew 48.0 ps; SRAM lead 17.0 / 34.1 / 44.1 ps at SS), since no clock cell changed and one swapped
+flip-flop's clock pin is the only new load (``hold_eco_6/clock_func_*.txt``). Utilization is 46.23% at the start
+and 49.76% final, cell area +18.1% since synthesis. The threshold split is 73,440 LVT, 3,662 SLVT (4.75%) and 8 RVT
+of 77,110 cells. The compare-select loop's worst path keeps +118.7 ps at SS with a logic depth of 13
+(``hold_eco_6/compare_select.txt``).
+
+What the stage does not do
+--------------------------
+
+- It mends hold only where a path has an LVT or SLVT buffer, inverter or launching flip-flop to slow. A miss that
+  needs more delay than the swaps give, or a setup or slew miss, still needs new cells and new wires, and the
+  rerouting ECO does not converge on this block (runs/, ECO stage).
+- The cause of the two scan-in misses is left in the flow: ``flow/hold_margins.tcl`` gives its larger hold
+  uncertainty to the clock pins of the registers that capture the stream inputs, ``m_disp_tready`` and ``rst_n``,
+  but not ``scan_in[*]``. A rerun from the clock tree with them added was not made, since it takes about six hours.
+- The repair times ``func`` at FF alone. The other corners and ``shift`` are checked after it, not repaired, and the
+  stage fails rather than mends if they miss.

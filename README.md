@@ -6,45 +6,43 @@ and right luma and the previous frame's planes over AXI4-Stream, scores eight ca
 3 x 5 window cost (`WINDOW_WIDTH` 3), one candidate a cycle, and streams out each pixel's winning plane and cost in
 raster order.
 
-<img src="runs/closure_5/routed.png" width="420" alt="routed stettler: right-row macros on the south edge, left-row macros north-west, plane macros north-east, clock and scan pins at the middle of the north edge">
+<img src="runs/closure_5/routed.png" width="420" alt="routed stettler (run 5; the hold ECO of run 6 changed no geometry): right-row macros on the south edge, left-row macros north-west, plane macros north-east, clock and scan pins at the middle of the north edge">
 
-The hand-off is built from commit d4f1022 (RTL frozen at 907c798, flow of commit b8c22d3), the closure pass's run 5
-(runs/, Closure pass, run 5). Its sign-off run is one `make signoff` from a clean clone of that commit, and its
-verdict is SIGNOFF FAIL, so **the design is not signed off**. Five groups (rtl, equiv, gatesim, power, ir) failed
-only because their pending rows from release 1.0 were still listed with nothing failing under them, and they pass on
-a rerun of the same database with the rows removed. Hold misses at FF by up to 4.0 ps on three scan paths.
-Release 1.0 (commit b178554) is superseded.
+The hand-off is built from commit 0249a15 (RTL frozen at 907c798): the routed database of the closure pass's run 5
+(flow of commit b8c22d3) with the hold ECO of run 6, which swapped eight cells to the RVT flavour of the same
+footprint and changed no wire (runs/, Hold ECO, run 6). Its sign-off run is one `make signoff` from a clean clone of
+that commit, and its verdict is **SIGNOFF PASS**, with all 13 of our own checks passing. One own test,
+`tests/reset/power_up.sh`, is a listed miss of the frozen RTL (below). Release 1.0 (commit b178554) is superseded.
 
 ## Targets and results
 
-Every layout and sign-off figure below is from run 5's sign-off run on the routed database of commit d4f1022, or,
-where the row says so, from the rerun of five groups on that database. Figures that rest on the typical-only SRAM
-models (macro timing, power, IR drop) are estimates.
+Every layout and sign-off figure below is from run 6's sign-off run on the ECO database of commit 0249a15. Figures
+that rest on the typical-only SRAM models (macro timing, power, IR drop) are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup after routing, both modes, SS/TT/FF | >= 0 | +2.2 ps worst (`func`, SS; `signoff` slack, extracted) | Run 5, d4f1022 |
-| Hold, both modes, SS/TT/FF | >= 0 | -4.0 ps at FF on 3 scan endpoints (`scan_in[13]`, `scan_in[14]`, one link in chain `right_write_data`); met at SS (+10.8 ps) and TT (+1.0 ps) | Run 5, d4f1022 |
-| Final netlist against the RTL | equal (`signoff` rtl, equiv) | equal: every register, output and macro input | Run 5, d4f1022, rerun |
-| Gate-level simulation | every bench run passes | 20 of 20 items pass on the final netlist | Run 5, d4f1022, rerun |
-| Slew, capacitance | Liberty's limits | within them (`signoff` electrical) | Run 5, d4f1022 |
-| Clock-pin slew at TT, port-register skew | <= 60 ps, 5% of the period | 53.5 ps; within both at every corner and mode (`signoff` clocks) | Run 5, d4f1022 |
-| Clock skew, insertion at each corner | reported | SS 70.3 ps, 360.5 to 430.8 ps; TT 54.7 ps, 263.4 to 318.2 ps; FF 48.0 ps, 208.9 to 256.9 ps (own report, routed) | Run 5, d4f1022 |
-| SRAM clock lead | about 40 ps, hold met by buffers where short | mean 34.1 ps at SS over the ten macros, 17.0 ps least; 20.5 ps mean at FF, 7.7 ps least (own report); SRAM input hold met | Run 5, d4f1022 |
-| Compare-select loop, worst reg-to-reg | report at each hand-off | +118.7 ps at SS, logic depth 13 (own report, routed) | Run 5, d4f1022 |
-| Routing DRC and antennas | none | 0 (`signoff` drc on 107 of 532 windows, default seed), 0 router violations, 0 antenna faults | Run 5, d4f1022 |
-| Routing layers | signals M1 to M7, M7 bands free, M8 and M9 power | 0 global-route overflow, M7 1.22% used; `signoff` routing passes | Run 5, d4f1022 |
-| Static IR drop | <= 2% per rail | 1.09% VSS, 1.04% VDD | Run 5, d4f1022, rerun |
-| Power on the workload | reported | 72.59 mW at TT, 48.59 mW of it in the macros | Run 5, d4f1022, rerun |
-| Scan shift, 16 chains | every chain returns its pattern | every chain passes on the routed netlist (own check) | Run 5, d4f1022 |
-| Cycles per pixel, 1024 wide | <= 9 | 8.058 (1024 x 17 frame) | Run 5, d4f1022 (RTL bench) |
-| Issue-to-winner latency | <= 17 cycles | 11 | Run 5, d4f1022 (RTL bench) |
-| Cells | 100,000 (150,000 at synthesis) | 71,529 at synthesis, 77,110 in the final netlist | Run 5, d4f1022 |
-| Starting utilization, aspect | 46%, 1.5:1 | 46.23%, 1.500 (core 267.246 x 178.200 um, die 271.566 x 182.520 um = 49,566 um2) | Run 5, d4f1022 |
-| Final utilization | reported | 49.76% (cells and macros over the core), cell area +18.1% since synthesis | Run 5, d4f1022 |
-| SLVT share | <= 28% of cells | 4.75% of 77,110 cells | Run 5, d4f1022 |
-| Line and branch coverage | >= 90% | `signoff` coverage passes | Run 5, d4f1022 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (`signoff` mutants); all six survivors proved invisible at the ports by our own proofs | Run 5, d4f1022; Mutants |
+| Setup after routing, both modes, SS/TT/FF | >= 0 | +2.2 ps worst (`func`, SS; `signoff` slack, extracted) | Run 6, 0249a15 |
+| Hold, both modes, SS/TT/FF | >= 0 | +3.0 ps at FF, +10.4 ps at TT, +11.4 ps at SS (`signoff` slack, extracted) | Run 6, 0249a15 |
+| Final netlist against the RTL | equal (`signoff` rtl, equiv) | equal: every register, output and macro input | Run 6, 0249a15 |
+| Gate-level simulation | every bench run passes | 20 of 20 items pass on the final netlist | Run 6, 0249a15 |
+| Slew, capacitance | Liberty's limits | within them (`signoff` electrical) | Run 6, 0249a15 |
+| Clock-pin slew at TT, port-register skew | <= 60 ps, 5% of the period | 53.5 ps; within both at every corner and mode (`signoff` clocks) | Run 6, 0249a15 |
+| Clock skew, insertion at each corner | reported | SS 70.3 ps, 360.5 to 430.8 ps; TT 54.7 ps, 263.4 to 318.2 ps; FF 48.0 ps, 208.9 to 256.9 ps (own report, routed) | Run 6, 0249a15 |
+| SRAM clock lead | about 40 ps, hold met by buffers where short | mean 34.1 ps at SS over the ten macros, 17.0 ps least; 20.5 ps mean at FF, 7.7 ps least (own report); SRAM input hold met | Run 6, 0249a15 |
+| Compare-select loop, worst reg-to-reg | report at each hand-off | +118.7 ps at SS, logic depth 13 (own report, routed) | Run 6, 0249a15 |
+| Routing DRC and antennas | none | 0 (`signoff` drc on 107 of 532 windows, default seed), 0 router violations, 0 antenna faults | Run 6, 0249a15 |
+| Routing layers | signals M1 to M7, M7 bands free, M8 and M9 power | 0 global-route overflow, M7 1.22% used; `signoff` routing passes | Run 6, 0249a15 |
+| Static IR drop | <= 2% per rail | 1.09% VSS, 1.04% VDD | Run 6, 0249a15 |
+| Power on the workload | reported | 72.59 mW at TT, 48.59 mW of it in the macros | Run 6, 0249a15 |
+| Scan shift, 16 chains | every chain returns its pattern | every chain passes on the routed netlist (own check) | Run 6, 0249a15 |
+| Cycles per pixel, 1024 wide | <= 9 | 8.058 (1024 x 17 frame) | Run 6, 0249a15 (RTL bench) |
+| Issue-to-winner latency | <= 17 cycles | 11 | Run 6, 0249a15 (RTL bench) |
+| Cells | 100,000 (150,000 at synthesis) | 71,529 at synthesis, 77,110 in the final netlist | Run 6, 0249a15 |
+| Starting utilization, aspect | 46%, 1.5:1 | 46.23%, 1.500 (core 267.246 x 178.200 um, die 271.566 x 182.520 um = 49,566 um2) | Run 6, 0249a15 |
+| Final utilization | reported | 49.76% (cells and macros over the core), cell area +18.1% since synthesis | Run 6, 0249a15 |
+| SLVT share | <= 28% of cells | 4.75% of 77,110 cells (and 8 RVT cells from the hold ECO) | Run 6, 0249a15 |
+| Line and branch coverage | >= 90% | `signoff` coverage passes | Run 6, 0249a15 |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (`signoff` mutants); all six survivors proved invisible at the ports by our own proofs | Run 6, 0249a15; Mutants |
 
 ## What is closed and what is open
 
@@ -60,33 +58,37 @@ Closed:
 - Power and IR drop are computed, the drop within 2% on both rails.
 - Hold at the SRAM inputs and at the stream and result-ready inputs: the flow repairs them with a larger hold
   uncertainty than the SDC's (`flow/hold_margins.tcl`), since they lost up to 20 ps from global route to routing.
+- Hold on the routed database: the ECO stage (`make eco`, `flow/eco.tcl`) mended run 5's three FF misses (up to
+  -4.0 ps on `scan_in[13]`, `scan_in[14]` and the link `right_write_data[241]` to `right_write_data[177]` SI) by
+  swapping eight cells on their paths, seven buffers and the link's launching flip-flop, from LVT to RVT. RVT has
+  the same footprint, so no cell moved and no wire changed. The stage repairs at FF in `func` and checks every
+  corner in both modes, one session each, and its check was seen to fail on run 5's database.
 - Structure: the stale allow entry is gone and the group passes.
 - Scan chains are stitched by clock group and reordered after the tree, the clock tree passes `signoff` clocks at
   every corner and mode, and slew passes `signoff` electrical.
-- The hand-off views (`make views`) are built and read back: GDS, abstract LEF with the M7 bands, Liberty at SS and
-  FF, netlist, SPEF at both corners and both modes' SDC.
+- The hand-off views (`make views`) are built from the ECO database and read back: GDS, abstract LEF with the M7
+  bands, Liberty at SS and FF, netlist, SPEF at both corners and both modes' SDC.
 - All six mutant survivors have a finished proof in `formal/` (runs/, Mutants), though `signoff` still counts them.
 
 Open, each with its row in `signoff/pending` where `signoff` judges it:
 
-- slack: hold misses at FF by up to 4.0 ps in both modes on `scan_in[13]` and `scan_in[14]` into the first flops of
-  their chains, which the flow's hold margins left out, and by 1.9 ps on the link `right_write_data[241]` to
-  `right_write_data[177]` SI, which lost its margin in routing.
-- The verdict of run 5's whole sign-off run is SIGNOFF FAIL, and it also failed rtl, equiv, gatesim, power and ir on
-  the pending rows that were left in for it. Those rows are now removed, and those groups passed on a rerun of the
-  same database (`runs/closure_5/signoff_recheck.txt`), which is not a whole sign-off run.
 - power_up (own): `tests/reset/power_up.sh` fails. The frozen RTL resets neither the frame limits nor the left row
   writer's progress, so a power-up last row index of 2045 or more lets a read in flight into the first frame.
-- The ECO stage (`make eco`) does not converge in detailed routing (runs/, ECO stage), so the hold misses cannot yet
-  be mended on the routed database. Detailed routing takes about 4 hours and peaks at 35 GB on 8 threads, so only one
-  runs at a time on this machine. A probe put the rail vias' share of that peak at about 2.7 GB, an estimate; the rest
-  is not explained.
-- The sign-off run took the stages up to GDS over from the working build by content hash. Its `lock` group was not
-  applicable in the clone.
+- The ECO stage mends hold only where a path has a cell to slow by a flavour swap. A miss that needs new cells and
+  new wires has no working ECO: the rerouting stage tried before does not converge in detailed routing on this block
+  (runs/, ECO stage). Detailed routing takes about 4 hours and peaks at 35 GB on 8 threads, so only one runs at a
+  time on this machine. A probe put the rail vias' share of that peak at about 2.7 GB, an estimate; the rest is not
+  explained.
+- The flow before the ECO still leaves `scan_in[*]` out of its hold margins, the cause of two of run 5's misses. A
+  rerun from the clock tree with them added was not made.
+- The sign-off run took the stages up to the ECO over from the working build by content hash. Its `lock` group was
+  not applicable in the clone; `signoff lock` passes in the working checkout.
+- The block holds RVT cells now (8 of 77,110), so an integrator's flat timing and stream-out need the kit's RVT
+  Liberty and GDS beside the LVT and SLVT ones (doc/, integration notes).
 
 Flat timing across a hierarchy does not apply, because `stettler` is one flat block.
 
-Our own checks beside `signoff` (`make own-checks`, 13 of 13 passed in run 5): the scan shift simulation through
+Our own checks beside `signoff` (`make own-checks`, 13 of 13 passed in run 6): the scan shift simulation through
 every chain, the four-state reset simulation with idle inputs (also in CI), the floorplan and scan check, the SLVT
 share, utilization, clock skew, insertion delay and SRAM clock lead at each corner and mode, and the compare-select
 path report. Resets from random power-up states (`tests/reset/random_start.sh`) and the scan reorder's tail test
@@ -111,11 +113,13 @@ Sign-off (hours, outside CI):
 
     make signoff SIGNOFF_ARGS=--record
 
-It builds every stage from the checkout to GDS and the hand-off views, then runs `signoff run` and `make own-checks`,
-and fails if any of them fails. Each stage is redone only when the content of its inputs changes. Other targets, by
+It builds every stage from the checkout to GDS, the hold ECO and the hand-off views, then runs `signoff run` and
+`make own-checks`, and fails if any of them fails. The ECO's database and GDS (`build/flow/results/asap7/stettler/eco/`)
+are the hand-off. Each stage is redone only when the content of its inputs changes. Other targets, by
 stage: `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `final`, `eco`, `views`, and the reports
 `place-report`, `images` and `own-checks`. Results are under `build/flow/`, `build/views/`, `build/own/` and
 `build/signoff/`. The bench cases in `tests/cases/` are generated by `python3 model/make_cases.py`.
+`python3 scripts/report_model_arcs.py` prints the timing models' largest port arcs, as quoted in the integration notes.
 
 ## Layout of the repository
 
