@@ -100,6 +100,14 @@ was not applicable there; ``signoff lock`` in the working checkout passes. The v
 
    SIGNOFF PASS stettler: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
+``signoff run --release -j 8`` on the same databases, in the working checkout at commit 9c483d0 (records and
+documents changed since 0249a15, and ``runs/signoff.csv`` renewed by the run above), also gave SIGNOFF PASS, with
+``lock`` and ``record`` judged there (``hold_eco_6/release_run.txt``)::
+
+   SIGNOFF PASS stettler: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+This makes commit 0249a15 release 1.1, which supersedes release 1.0.
+
 .. list-table::
    :header-rows: 1
 

@@ -12,7 +12,10 @@ The hand-off is built from commit 0249a15 (RTL frozen at 907c798): the routed da
 (flow of commit b8c22d3) with the hold ECO of run 6, which swapped eight cells to the RVT flavour of the same
 footprint and changed no wire (runs/, Hold ECO, run 6). Its sign-off run is one `make signoff` from a clean clone of
 that commit, and its verdict is **SIGNOFF PASS**, with all 13 of our own checks passing. One own test,
-`tests/reset/power_up.sh`, is a listed miss of the frozen RTL (below). Release 1.0 (commit b178554) is superseded.
+`tests/reset/power_up.sh`, is a listed miss of the frozen RTL (below). **Release 1.1** is commit 0249a15 with run
+6's databases; `signoff run --release` on them, from a checkout whose flow, constraints and sign-off configuration
+are 0249a15's, also gave SIGNOFF PASS (29 passed, lock and record among them). Release 1.0 (commit b178554, not
+signed off) is superseded.
 
 ## Targets and results
 
