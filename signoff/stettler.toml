@@ -12,6 +12,15 @@ synth = "$flow/results/asap7/stettler/base/1_2_yosys.v"
 odb = "$flow/results/asap7/stettler/eco/6_final.odb"
 gds = "$flow/results/asap7/stettler/eco/6_final.gds"
 
+# ECO
+# The hold ECO swaps cells to a slower flavour of the same footprint, so every place, pin and wire of the routed
+# database stays
+[frozen]
+start = "$flow/results/asap7/stettler/base/6_final.odb"
+keep = ["logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
+reason = "hold repair on the routed database by threshold swaps, which must leave the layout as it was"
+
 # MODES
 [[mode]]
 name = "func"
