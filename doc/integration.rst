@@ -8,9 +8,10 @@ the camera-to-encoder buses cross over both on reserved M7 tracks. These notes g
 instances and to close timing, power and test around them. Ports, protocols and the reset are defined in the
 Stettler-SME interface, and the physical plan in the Stettler-SME specification.
 
-The design is signed off. The hand-off database and views are those of the hold ECO, run 6 (runs/, Hold ECO, run 6):
-the routed database of the closure pass's run 5 with eight cells swapped to the RVT flavour of the same footprint.
-Its sign-off run gave SIGNOFF PASS, and the section Measured figures gives that run's figures. Figures that rest on
+The design is signed off as release 1.1 (commit f0d5b20). The hand-off database and views are those of the hold ECO,
+run 6 (runs/, Hold ECO, run 6): the routed database of the closure pass's run 5 with eight cells swapped to the RVT
+flavour of the same footprint. Its sign-off run gave SIGNOFF PASS, and the section Measured figures gives that run's
+figures. Figures that rest on
 the typical-only SRAM models are estimates.
 
 Hand-off views

@@ -3,8 +3,9 @@ Hold ECO, run 6: threshold swaps on the routed database of run 5, and sign-off
 
 The routed database of run 5 (runs/, Closure pass, run 5) missed hold at FF by up to 4.0 ps on three scan endpoints.
 This run mends them on that database with the ECO stage of commit 0249a15 (``make eco``, ``flow/eco.tcl``), and signs
-the result off with one ``make signoff`` from a clean clone of that commit. The RTL is 907c798, and every stage up to
-GDS is run 5's, taken over by content hash. The excerpts below are in ``hold_eco_6/``.
+the result off with ``make signoff`` from clean clones, first of 0249a15 and then of f0d5b20, whose sign-off
+configuration adds a ``[frozen]`` table against run 5's database. The RTL is 907c798, and every stage up to GDS is
+run 5's, taken over by content hash. The excerpts below are in ``hold_eco_6/``.
 
 Why the stage swaps flavours
 ----------------------------
@@ -83,7 +84,10 @@ result, the FF ``func`` check stopped with FLW-0013, hold (``hold_eco_6/eco_chec
 A comparison of run 5's ``6_final.odb`` with the variant's, instance by instance (master, location, orientation)
 and net by net (wire length and shape count), found the 8 masters changed, no instance moved, added or removed
 among 846,397, and no net of 79,062 with a changed wire. That comparison was a script run once and is not in the
-repository. The layout picture of run 5 (``closure_5/routed.png``) therefore stands for this run.
+repository. Sign-off's ``frozen`` group, with run 5's database as its start, later found the same: logic,
+placement, clock tree, pins, pin order, outline and every layer from M1 to M9 and V0 to V9 unchanged, 8 cells
+resized and none added, removed or moved, no net rerouted (25 of 25 items). The layout picture of run 5
+(``closure_5/routed.png``) therefore stands for this run.
 
 The flow's own final report of the variant gives setup +2.2 ps at its slow corner and hold +3.0 ps at its fast one
 (``hold_eco_6/final_timing.txt``).
@@ -94,19 +98,24 @@ Sign-off
 ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` ran in a clean clone of 0249a15 with its ``build`` folder
 linked to the flow folder above, so every stage up to the ECO was taken over by content hash. It built the views
 from the ECO database (the views check passed every item), ran ``signoff run`` with 12 jobs and ``make
-own-checks``, and exited with status 0 after about 51 minutes. The clone has no lock folder beside it, so ``lock``
-was not applicable there; ``signoff lock`` in the working checkout passes. The verdict
-(``hold_eco_6/signoff_run.txt``)::
+own-checks``, and exited with status 0 after about 51 minutes (``hold_eco_6/signoff_run_0249a15.txt``)::
 
    SIGNOFF PASS stettler: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 ``signoff run --release -j 8`` on the same databases, in the working checkout at commit 9c483d0 (records and
-documents changed since 0249a15, and ``runs/signoff.csv`` renewed by the run above), also gave SIGNOFF PASS, with
-``lock`` and ``record`` judged there (``hold_eco_6/release_run.txt``)::
+documents changed since 0249a15), also passed, 29 groups (``hold_eco_6/release_run_9c483d0.txt``).
 
-   SIGNOFF PASS stettler: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+The ``[frozen]`` table was then added to the sign-off configuration, so that sign-off itself holds the ECO to the
+routed layout. ``make signoff`` in a clean clone of f0d5b20, the same way, and ``signoff run --release -j 4`` in the
+working checkout at f0d5b20, side by side, gave (``hold_eco_6/signoff_run.txt``, ``hold_eco_6/release_run.txt``)::
 
-This makes commit 0249a15 release 1.1, which supersedes release 1.0.
+   SIGNOFF PASS stettler: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS stettler: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The clones have no lock folder beside them, so ``lock`` was not applicable there, and the release runs in the
+working checkout passed it. ``record`` compared the 17 recorded figures with ``runs/signoff.csv`` in the release
+runs. This makes commit f0d5b20 release 1.1, which supersedes release 1.0. Every figure below is the same in all
+four runs.
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +146,7 @@ a winner latency of 11 cycles.
 Own checks
 ----------
 
-``make own-checks`` passed all 13 (``hold_eco_6/own_checks.txt``), on the ECO database. The scan shift simulation
+``make own-checks`` passed all 13 in both clones (``hold_eco_6/own_checks.txt``, from f0d5b20), on the ECO database. The scan shift simulation
 returned every chain's pattern on the routed netlist with the RVT cells, and the floorplan and scan check passed.
 The clock reports equal run 5's to 0.1 ps at every corner (SS 360.5 / 384.7 / 430.8 ps, skew 70.3 ps; TT skew
 54.7 ps; FF skew 48.0 ps; SRAM lead 17.0 / 34.1 / 44.1 ps at SS), since no clock cell changed and one swapped

@@ -81,8 +81,8 @@ FF, before repair at placement and after it from the clock tree on. Area is the 
      - 0 (sign-off drc, 107 of 532 windows)
      - not read at global route, 11,001 routed (sign-off's count)
    * - `Hold ECO, run 6 <hold_eco_6.rst>`_
-     - 0249a15 (ECO on run 5's routed database), RTL 907c798
-     - GDS of the ECO variant and a whole sign-off run (SIGNOFF PASS)
+     - f0d5b20 (ECO of 0249a15 on run 5's routed database), RTL 907c798
+     - GDS of the ECO variant and whole sign-off runs of 0249a15 and f0d5b20 (SIGNOFF PASS), release 1.1
      - +2.2 routed (sign-off, SS)
      - 0 routed
      - +3.0 routed (sign-off, FF)

@@ -8,44 +8,44 @@ raster order.
 
 <img src="runs/closure_5/routed.png" width="420" alt="routed stettler (run 5; the hold ECO of run 6 changed no geometry): right-row macros on the south edge, left-row macros north-west, plane macros north-east, clock and scan pins at the middle of the north edge">
 
-The hand-off is built from commit 0249a15 (RTL frozen at 907c798): the routed database of the closure pass's run 5
-(flow of commit b8c22d3) with the hold ECO of run 6, which swapped eight cells to the RVT flavour of the same
-footprint and changed no wire (runs/, Hold ECO, run 6). Its sign-off run is one `make signoff` from a clean clone of
-that commit, and its verdict is **SIGNOFF PASS**, with all 13 of our own checks passing. One own test,
-`tests/reset/power_up.sh`, is a listed miss of the frozen RTL (below). **Release 1.1** is commit 0249a15 with run
-6's databases; `signoff run --release` on them, from a checkout whose flow, constraints and sign-off configuration
-are 0249a15's, also gave SIGNOFF PASS (29 passed, lock and record among them). Release 1.0 (commit b178554, not
-signed off) is superseded.
+The hand-off is built from commit f0d5b20 (RTL frozen at 907c798): the routed database of the closure pass's run 5
+(flow of commit b8c22d3) with the hold ECO of run 6 (commit 0249a15), which swapped eight cells to the RVT flavour of
+the same footprint and changed no wire (runs/, Hold ECO, run 6). Its sign-off run is one `make signoff` from a clean
+clone of f0d5b20, whose sign-off configuration holds the ECO to the routed layout with a `[frozen]` table, and its
+verdict is **SIGNOFF PASS** (28 groups passed), with all 13 of our own checks passing. **Release 1.1** is commit
+f0d5b20: `signoff run --release` on the same databases also gave SIGNOFF PASS (30 passed, lock and record among
+them). One own test, `tests/reset/power_up.sh`, is a listed miss of the frozen RTL (below). Release 1.0 (commit
+b178554, not signed off) is superseded.
 
 ## Targets and results
 
-Every layout and sign-off figure below is from run 6's sign-off run on the ECO database of commit 0249a15. Figures
+Every layout and sign-off figure below is from run 6's sign-off run of commit f0d5b20 on the ECO database. Figures
 that rest on the typical-only SRAM models (macro timing, power, IR drop) are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup after routing, both modes, SS/TT/FF | >= 0 | +2.2 ps worst (`func`, SS; `signoff` slack, extracted) | Run 6, 0249a15 |
-| Hold, both modes, SS/TT/FF | >= 0 | +3.0 ps at FF, +10.4 ps at TT, +11.4 ps at SS (`signoff` slack, extracted) | Run 6, 0249a15 |
-| Final netlist against the RTL | equal (`signoff` rtl, equiv) | equal: every register, output and macro input | Run 6, 0249a15 |
-| Gate-level simulation | every bench run passes | 20 of 20 items pass on the final netlist | Run 6, 0249a15 |
-| Slew, capacitance | Liberty's limits | within them (`signoff` electrical) | Run 6, 0249a15 |
-| Clock-pin slew at TT, port-register skew | <= 60 ps, 5% of the period | 53.5 ps; within both at every corner and mode (`signoff` clocks) | Run 6, 0249a15 |
-| Clock skew, insertion at each corner | reported | SS 70.3 ps, 360.5 to 430.8 ps; TT 54.7 ps, 263.4 to 318.2 ps; FF 48.0 ps, 208.9 to 256.9 ps (own report, routed) | Run 6, 0249a15 |
-| SRAM clock lead | about 40 ps, hold met by buffers where short | mean 34.1 ps at SS over the ten macros, 17.0 ps least; 20.5 ps mean at FF, 7.7 ps least (own report); SRAM input hold met | Run 6, 0249a15 |
-| Compare-select loop, worst reg-to-reg | report at each hand-off | +118.7 ps at SS, logic depth 13 (own report, routed) | Run 6, 0249a15 |
-| Routing DRC and antennas | none | 0 (`signoff` drc on 107 of 532 windows, default seed), 0 router violations, 0 antenna faults | Run 6, 0249a15 |
-| Routing layers | signals M1 to M7, M7 bands free, M8 and M9 power | 0 global-route overflow, M7 1.22% used; `signoff` routing passes | Run 6, 0249a15 |
-| Static IR drop | <= 2% per rail | 1.09% VSS, 1.04% VDD | Run 6, 0249a15 |
-| Power on the workload | reported | 72.59 mW at TT, 48.59 mW of it in the macros | Run 6, 0249a15 |
-| Scan shift, 16 chains | every chain returns its pattern | every chain passes on the routed netlist (own check) | Run 6, 0249a15 |
-| Cycles per pixel, 1024 wide | <= 9 | 8.058 (1024 x 17 frame) | Run 6, 0249a15 (RTL bench) |
-| Issue-to-winner latency | <= 17 cycles | 11 | Run 6, 0249a15 (RTL bench) |
-| Cells | 100,000 (150,000 at synthesis) | 71,529 at synthesis, 77,110 in the final netlist | Run 6, 0249a15 |
-| Starting utilization, aspect | 46%, 1.5:1 | 46.23%, 1.500 (core 267.246 x 178.200 um, die 271.566 x 182.520 um = 49,566 um2) | Run 6, 0249a15 |
-| Final utilization | reported | 49.76% (cells and macros over the core), cell area +18.1% since synthesis | Run 6, 0249a15 |
-| SLVT share | <= 28% of cells | 4.75% of 77,110 cells (and 8 RVT cells from the hold ECO) | Run 6, 0249a15 |
-| Line and branch coverage | >= 90% | `signoff` coverage passes | Run 6, 0249a15 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (`signoff` mutants); all six survivors proved invisible at the ports by our own proofs | Run 6, 0249a15; Mutants |
+| Setup after routing, both modes, SS/TT/FF | >= 0 | +2.2 ps worst (`func`, SS; `signoff` slack, extracted) | Run 6, f0d5b20 |
+| Hold, both modes, SS/TT/FF | >= 0 | +3.0 ps at FF, +10.4 ps at TT, +11.4 ps at SS (`signoff` slack, extracted) | Run 6, f0d5b20 |
+| Final netlist against the RTL | equal (`signoff` rtl, equiv) | equal: every register, output and macro input | Run 6, f0d5b20 |
+| Gate-level simulation | every bench run passes | 20 of 20 items pass on the final netlist | Run 6, f0d5b20 |
+| Slew, capacitance | Liberty's limits | within them (`signoff` electrical) | Run 6, f0d5b20 |
+| Clock-pin slew at TT, port-register skew | <= 60 ps, 5% of the period | 53.5 ps; within both at every corner and mode (`signoff` clocks) | Run 6, f0d5b20 |
+| Clock skew, insertion at each corner | reported | SS 70.3 ps, 360.5 to 430.8 ps; TT 54.7 ps, 263.4 to 318.2 ps; FF 48.0 ps, 208.9 to 256.9 ps (own report, routed) | Run 6, f0d5b20 |
+| SRAM clock lead | about 40 ps, hold met by buffers where short | mean 34.1 ps at SS over the ten macros, 17.0 ps least; 20.5 ps mean at FF, 7.7 ps least (own report); SRAM input hold met | Run 6, f0d5b20 |
+| Compare-select loop, worst reg-to-reg | report at each hand-off | +118.7 ps at SS, logic depth 13 (own report, routed) | Run 6, f0d5b20 |
+| Routing DRC and antennas | none | 0 (`signoff` drc on 107 of 532 windows, default seed), 0 router violations, 0 antenna faults | Run 6, f0d5b20 |
+| Routing layers | signals M1 to M7, M7 bands free, M8 and M9 power | 0 global-route overflow, M7 1.22% used; `signoff` routing passes | Run 6, f0d5b20 |
+| Static IR drop | <= 2% per rail | 1.09% VSS, 1.04% VDD | Run 6, f0d5b20 |
+| Power on the workload | reported | 72.59 mW at TT, 48.59 mW of it in the macros | Run 6, f0d5b20 |
+| Scan shift, 16 chains | every chain returns its pattern | every chain passes on the routed netlist (own check) | Run 6, f0d5b20 |
+| Cycles per pixel, 1024 wide | <= 9 | 8.058 (1024 x 17 frame) | Run 6, f0d5b20 (RTL bench) |
+| Issue-to-winner latency | <= 17 cycles | 11 | Run 6, f0d5b20 (RTL bench) |
+| Cells | 100,000 (150,000 at synthesis) | 71,529 at synthesis, 77,110 in the final netlist | Run 6, f0d5b20 |
+| Starting utilization, aspect | 46%, 1.5:1 | 46.23%, 1.500 (core 267.246 x 178.200 um, die 271.566 x 182.520 um = 49,566 um2) | Run 6, f0d5b20 |
+| Final utilization | reported | 49.76% (cells and macros over the core), cell area +18.1% since synthesis | Run 6, f0d5b20 |
+| SLVT share | <= 28% of cells | 4.75% of 77,110 cells (and 8 RVT cells from the hold ECO) | Run 6, f0d5b20 |
+| Line and branch coverage | >= 90% | `signoff` coverage passes | Run 6, f0d5b20 |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (`signoff` mutants); all six survivors proved invisible at the ports by our own proofs | Run 6, f0d5b20; Mutants |
 
 ## What is closed and what is open
 
@@ -85,7 +85,7 @@ Open, each with its row in `signoff/pending` where `signoff` judges it:
 - The flow before the ECO still leaves `scan_in[*]` out of its hold margins, the cause of two of run 5's misses. A
   rerun from the clock tree with them added was not made.
 - The sign-off run took the stages up to the ECO over from the working build by content hash. Its `lock` group was
-  not applicable in the clone; `signoff lock` passes in the working checkout.
+  not applicable in the clone; the release run in the working checkout passed it.
 - The block holds RVT cells now (8 of 77,110), so an integrator's flat timing and stream-out need the kit's RVT
   Liberty and GDS beside the LVT and SLVT ones (doc/, integration notes).
 
