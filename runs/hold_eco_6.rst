@@ -155,6 +155,10 @@ and 49.76% final, cell area +18.1% since synthesis. The threshold split is 73,44
 of 77,110 cells. The compare-select loop's worst path keeps +118.7 ps at SS with a logic depth of 13
 (``hold_eco_6/compare_select.txt``).
 
+The listed own miss was run again on the RTL at commit 27a87ec: ``tests/reset/power_up.sh`` still fails with four
+wrong pixels in the first frame (results 1, 3, 5 and 7 of the first segment), as its pending row says. It is not
+part of ``make own-checks`` and was not run on the netlists.
+
 What the stage does not do
 --------------------------
 
