@@ -29,7 +29,7 @@ define run_script
 	. $(ORFS_VARS) && ODB=$(2) openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(1) 2>&1 | tee $(REPORTS)/$(3)
 endef
 
-.PHONY: all ci synth floorplan global_place place flow-ci place-report images cts global_route route final eco views \
+.PHONY: all ci synth floorplan global_place place flow-ci place-report images cts global_route route final eco eco-rtl patch-synth views \
 	signoff clean-flow FORCE
 all: place
 
@@ -184,6 +184,43 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(if $(wildcard $(ECO_RESULTS)/6_final.gd
 	@touch $@
 
 eco: $(STAMPS)/eco.done
+
+# PATCHED RTL
+# A change asked for as an ECO leaves rtl/ as it was frozen. The patch in eco/ applies to a copy in the build
+# folder, which the patched design's bench, proofs, synthesis and sign-off configuration read.
+PATCH_DIR = build/eco
+PATCH_RTL = $(PATCH_DIR)/rtl
+
+$(STAMPS)/eco_rtl.hash: FORCE
+	$(call update_hash,cat rtl/*.sv rtl/models/*.sv eco/rtl.patch)
+
+$(STAMPS)/eco_rtl.done: $(STAMPS)/eco_rtl.hash $(if $(wildcard $(PATCH_RTL)/stettler.sv),,FORCE)
+	@rm -f $@
+	rm -rf $(PATCH_RTL)
+	mkdir -p $(PATCH_DIR)
+	cp -r rtl $(PATCH_RTL)
+	patch -d $(PATCH_DIR) -p1 --no-backup-if-mismatch --forward < eco/rtl.patch
+	@touch $@
+
+eco-rtl: $(STAMPS)/eco_rtl.done
+
+# Tests and proofs of the patched copy
+-include eco/checks.mk
+
+# The patched copy is synthesised by the same script as the frozen RTL, in a flow variant of its own
+PATCH_VARIANT = patch
+PATCH_RESULTS = $(FLOW_DIR)/results/asap7/stettler/$(PATCH_VARIANT)
+PATCH_FILES = $(patsubst rtl/%,$(PATCH_RTL)/%,$(VERILOG_FILES))
+
+$(STAMPS)/patch_synth.hash: $(STAMPS)/eco_rtl.hash FORCE
+	$(call update_hash,cat $< $(SDC_FILE) flow/synth_keep.tcl flow/synth.tcl; $(call config_through,FLOORPLAN); echo '$(DONT_USE_CELLS)')
+
+$(STAMPS)/patch_synth.done: $(STAMPS)/patch_synth.hash $(if $(wildcard $(PATCH_RESULTS)/1_2_yosys.v),,FORCE) | $(STAMPS)/eco_rtl.done
+	@rm -f $@
+	$(call timed,$(ORFS) FLOW_VARIANT=$(PATCH_VARIANT) VERILOG_FILES='$(PATCH_FILES)' do-yosys-canonicalize do-yosys do-1_synth,patch_synth)
+	@touch $@
+
+patch-synth: $(STAMPS)/patch_synth.done
 
 # HAND-OFF VIEWS
 # Each Liberty view is written in a session with one corner loaded, from constraints without a

@@ -149,3 +149,71 @@ The following budgets were recomputed from the plan and found consistent.
 - The 11-cycle pipeline meets the latency bound of 17.
 - The macros and pins fit at a starting utilization of 46%.
 - The SRAM read timing, the port budgets and the M7 bands hold.
+
+Functional ECO of release 1.2
+-----------------------------
+
+The plan for the functional ECO on release 1.1's routed database was worked through in the same way before the ECO
+ran. The fault that it mends is listed first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E0
+     - Power-up ``last_row`` of 2047 and left row writer progress at row 2047. The left window buffer's reset target
+       (row and column 0x7FF) has window rows 2045 to 2047 inside the frame and already written, so it reads the
+       left-row macros after the reset. If the first frame starts while the read of row 2047 is in flight, the
+       return is taken as a word of the frame's first target. In the bench's configuration run four black pixels of
+       the first frame are wrong.
+     - serious
+     - A frame start clears the buffer's read pipeline (``issue_valid``, ``wait_valid`` and ``return_valid`` of each
+       macro), so a read made before a frame start never answers a word of the frame. This holds from any power-up
+       value of the limits and the progress, and adds one term to nine registers' reset. The limits and the
+       progress stay unreset, because every reader loads or clears them at the frame start.
+     - ``tests/reset/power_up.sh`` from every listed power-up state (fails on the frozen RTL, passes on the patched
+       copy), the formal ``power_up`` task on the patched copy without the legal-limits assumption
+   * - E1
+     - The ``[frozen]`` placement item counts a removed cell of the start database, so a sweep of dead gates fails it,
+       while an ``except`` entry for a new cell matches nothing.
+     - serious
+     - ``except`` lists the swept cells from the ECO script's own list, with the reason. Goals bound the cells removed
+       as well as the cells added.
+     - ``signoff run`` frozen group on the ECO database
+   * - E2
+     - ``last_row`` and ``frame_height`` are clocked through ``u_limit_gate`` and ``u_size_gate``. A reset added only
+       in their D cones never loads while the gate is closed, so the netlist keeps the power-up value and ``equiv``
+       fails.
+     - serious
+     - The chosen fix resets no register behind a clock gate, so no gate enable changes. The ECO script compares
+       every gate enable of the patched synthesis with the database's and would rebuild a changed one, leaving the
+       clock tree as it is.
+     - ``signoff run`` equiv and rtl groups, the ECO script's list of changed points
+   * - E3
+     - CI counts each failed step, so running the power-up test on the frozen RTL, where it must still fail, fails
+       every landing. A proof task kept under ``expect fail`` errors once the fix makes it pass.
+     - serious
+     - CI runs the power-up test, the bench and the reset tests on the patched copy only. On the frozen RTL the test
+       stays a pending row. The patched design's proof task has no ``expect fail`` and lives with the patch.
+     - ``make ci`` on every landing, the patched design's proof log
+   * - E4
+     - The router also moves neighbouring nets and clock trunks, and clearing a pin-access stop destroys the wires
+       of untouched nets, so a rerouted-net bound taken from the changed pins alone fails. Any reroute moves slack
+       by several picoseconds against +2.2 ps of setup and +3.0 ps of hold.
+     - serious
+     - The reroute bound allows for neighbouring and clock nets, and a separate bound is written before any fallback
+       runs. The stage ends with the threshold-swap hold repair and the six corner and mode checks on its own
+       extraction.
+     - The ECO stage log, the frozen figures, ``signoff run`` slack group
+   * - E5
+     - ``5_2_route.odb`` is the database before the hold ECO's eight RVT swaps. An ECO started there brings back run
+       5's three FF hold misses (-4.0, -3.3 and -1.9 ps).
+     - serious
+     - The ECO starts from release 1.1's database (the hold ECO's ``6_final.odb``) and removes its fillers in the
+       session.
+     - ``signoff run`` slack group, and the frozen group against release 1.1's database

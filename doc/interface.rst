@@ -364,12 +364,19 @@ supported.
 The reset must work from any start state, including power-up. The testbench applies exactly 4 edges at power-up and at
 every reset in traffic. Its sign-off runs on the RTL start from all zeros, so they are not from a random state, and
 its runs are repeated from three random states on the RTL (Verilator's random initial values with fixed seeds) and on
-both netlists at sign-off (the Stettler-SME test plan, section Resets). These pass. One kind of power-up state is not
-cleared by the reset in the frozen RTL. The frame limits and the left row writer's progress are not reset, and with a
-power-up last row index of 2045 or more the left window buffer reads the left-row macros after the reset. A read still
-in flight when the first frame starts is then taken as a word of that frame, and results of the first frame can be
-wrong. Later frames are not affected, and neither is a reset after the first frame has started, because the limits
-then hold legal values.
+both netlists at sign-off (the Stettler-SME test plan, section Resets). These pass.
+
+The reset clears control state only. The frame limits (frame height, last row, column and word indices) and the
+progress counters of the row writers and the plane counter keep their power-up values until the first frame starts,
+which loads or clears each of them. Until then they can make the left window buffer read the left-row macros: with a
+power-up last row index of 2045 or more, the rows of the buffer's reset target count as inside the frame and already
+written. Such reads change no macro and no output. A frame start drops every left-row read still in flight, so none of
+them answers a word of the frame.
+
+The frozen RTL of release 1.1 lacks that last rule. There a read still in flight when the first frame starts is taken
+as a word of that frame, and results of the first frame can be wrong. Later frames are not affected, and neither is a
+reset after the first frame has started, because the limits then hold legal values. Release 1.2 adds the rule as a
+functional ECO.
 
 .. list-table::
    :header-rows: 1

@@ -68,14 +68,46 @@ The start state of the power-up reset depends on where the runs are made.
      - four-state simulation (Icarus) from all-unknown state with idle inputs, requiring every control output to be
        known from edge 3 on
    * - ``tests/reset/power_up.sh``
-     - the configuration run from one chosen power-up state of the frame limits and the left window buffer (below)
+     - the configuration run from four chosen power-up states of the frame limits, the left writer's progress and the
+       left window buffer (below)
 
-The random-start script and the power-up script build the bench with Verilator on their own and are not yet part of
-``make ci``. The random-start runs pass. The power-up run fails on the frozen RTL. The frame limits
+The random-start script and the power-up script build the bench with Verilator on their own. The frame limits
 (``u_config.last_row``) and the left writer's progress are not reset, so a power-up ``last_row`` of 2045 or more puts
-the reset target's window rows inside the frame. The left window buffer then reads the left-row macros after the
-reset, and a read still in flight when the first frame starts is taken as a word of that frame. In the run, the first
-four black pixels of the first frame get wrong costs. Random starts reach such a state too rarely to show it.
+the reset target's window rows inside the frame, and the left window buffer reads the left-row macros after the reset.
+The power-up script runs the bench's ``+test=config +seed=5 +gaps=20 +stall=20`` from four such states, each chosen so
+that a read is in flight or granted when the first frame starts, and the bench checks at that frame start that the
+state's read really is there, so a state whose timing drifts fails instead of passing without its hazard.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 14 14
+
+   * - State (``+power_up=``)
+     - Read at the first frame start
+     - Frozen RTL
+     - Patched copy
+   * - ``black_in_flight``
+     - the black pass's read of row 2047 in flight
+     - fails
+     - passes
+   * - ``red_in_flight``
+     - the red pass's read in flight
+     - fails
+     - passes
+   * - ``last_row_2045``
+     - the smallest bad ``last_row``, black reads of row 2045 in flight
+     - passes
+     - passes
+   * - ``grant_at_start``
+     - a black read granted in the frame-start cycle
+     - fails
+     - passes
+
+With ``last_row`` at 2045 only window row 0 of the reset target lies inside the frame, and no pixel of the first row
+uses window row 0, so the stray return is not seen at the ports. The same holds at 2046. The frozen RTL's failures
+stay a listed miss. ``make ci`` runs the power-up script, the random-start runs, the four-state reset and the bench on
+the patched copy of release 1.2, and the random-start runs and the four-state reset on the frozen RTL. Random starts
+reach a state of this kind too rarely to show it.
 
 Formal proofs
 -------------
@@ -83,4 +115,6 @@ Formal proofs
 The proofs in ``formal/`` answer the mutants that survive the bench, by showing that a mutant changes nothing at the
 ports. They run with SymbiYosys from ``formal/`` (``sby -f window_buffer.sby TASK`` and ``sby -f row_sum.sby``), and
 each file has a control task that must fail. Every survivor of the bench has a finished proof. The results, the
-assumptions and the lemmas are in runs/, Mutants. The proofs are not part of ``make ci``.
+assumptions and the lemmas are in runs/, Mutants. On the patched copy (``make eco-formal``) the ``power_up`` task,
+which drops the legal-limits assumption, must pass, and ``make ci`` runs it. The other proofs are not part of
+``make ci``.

@@ -179,5 +179,6 @@ Unchecked
 - The proofs are at ``WINDOW_WIDTH`` 3, the width built, and use the project's simulation model of the clock gate.
 - The left window buffer proofs check nothing before edge 3 of the power-up reset, where the interface leaves every
   output undefined.
-- ``tests/reset/random_start.sh`` is part of ``make ci`` (step ``reset-random-start``). ``tests/reset/power_up.sh`` is
-  not, because it fails on the frozen RTL and is a listed miss.
+- ``tests/reset/random_start.sh`` is part of ``make ci`` (step ``reset-random-start``). ``tests/reset/power_up.sh``
+  runs in ``make ci`` on the patched copy of release 1.2 only, because it fails on the frozen RTL and is a listed
+  miss there.

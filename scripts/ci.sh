@@ -33,5 +33,14 @@ step reset-random-start tests/reset/random_start.sh build/own/reset-random
 step threshold-voltage openroad_script scripts/check_vt.tcl
 step scan-reorder-tail tests/scan/reorder_tail.sh build/own/scan-reorder-tail
 
+# PATCHED RTL
+# The power-up test is a pending miss of the frozen RTL, so it runs on the patched copy alone.
+step eco-rtl make eco-rtl
+step signoff-patch-bench signoff run signoff/stettler_patch.toml --only design,bench -j 4
+step power-up-patch tests/reset/power_up.sh build/own/power-up-ci build/eco/rtl
+step reset-random-start-patch tests/reset/random_start.sh build/own/reset-random-patch build/eco/rtl
+step reset-four-state-patch scripts/reset_x.sh build/eco/rtl build/own/reset-patch-ci
+step formal-power-up-patch make eco-formal ECO_FORMAL_TASKS=power_up
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
