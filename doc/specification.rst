@@ -215,7 +215,9 @@ whose last reader is row y - 1, so row y + 3 may be written as soon as row y - 1
 fetched, early in row y. Row y + 3 is first needed by row y + 1. The left stream therefore has about a row's time for
 every row, and the slots need no word-by-word release, unlike the right rows. Each pass reads every word of the five
 window rows once, so the three macros together see 1.25 reads and 0.125 writes per pixel. The busiest macro holds two
-window rows and sees at most 0.5 accesses per pixel against 8.06 cycles.
+window rows and sees at most 0.5 accesses per pixel against 8.06 cycles. A read takes three cycles from grant to the
+returned word. From release 1.2 a frame start drops every read still in flight, so a read made before the frame, such
+as one prompted by power-up limits, never answers a word of it.
 
 Plane rows
 ~~~~~~~~~~
@@ -333,6 +335,59 @@ result depends on their contents after a reset. A register bank that holds reset
 or has its leaf reset ORed into the gate's enable, because a synchronous reset does nothing while the clock is stopped.
 Each ``tready`` is its skid buffer's register ANDed with the inverse of that buffer's leaf reset, so no beat is
 accepted while the logic behind the port is in reset.
+
+Control state that the reset leaves alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Of the 12,581 flip-flops of the RTL, 389 are cleared by the reset. Yosys lists the rest (``proc``, ``flatten`` and
+``opt_dff`` on the design's sources), and 67 groups of them feed a control signal directly. Each is listed below with
+the reason that its power-up value never reaches a result. After a reset the block waits for a configuration with both
+passes done and the luma windows closed, and every path to the first frame passes SETUP, which loads the sizes, and
+START, which loads the limits and is the frame start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Registers
+     - Loaded or cleared
+     - Why the power-up value never reaches a result
+   * - ``u_config`` configuration fields, ``width_words``, ``frame_height``, ``frame_seed``
+     - configuration beat, SETUP
+     - Read by the passes, the luma windows and the LFSR only after the frame start.
+   * - ``u_config.last_row``, ``last_beat``, ``u_left_writer.left_row``, ``left_beat``
+     - frame start
+     - Before the first frame they can make the left window buffer read (``last_row`` of 2045 or more). A frame start
+       drops every read in flight (release 1.2). In release 1.1 a read in flight at the first frame start can be taken
+       into the frame.
+   * - ``u_config.last_word4``, ``u_plane_writer.plane_row``, ``plane_word``, ``u_candidate_select.g_above[*].word_low``
+     - frame start, retarget
+     - Before the first frame they can make the row-above prefetch read plane macro 0. Its reads return within three
+       cycles of the frame start, while both passes are on row 0, which has no row above, and moving to row 1 clears
+       their flags.
+   * - ``u_config.last_word16``, ``last_column``, the plane counter, both luma windows' counters
+     - frame start
+     - Read only with a pick, a load, a luma or plane store or a result handshake, none of which happens before the
+       frame start.
+   * - ``u_left_writer`` pop position, ``u_right_writer`` progress, ``u_sequencer`` pass pointers and sequence
+       numbers, ``u_reprojector`` counts, ``u_reorder`` output position, ``u_plane_writer.plane_seq``
+     - frame start
+     - Every reader is qualified by ``pass_done``, a luma or plane store or ``output_left``, which the reset sets or
+       clears.
+   * - ``u_left_window`` ``word_low`` and ``row_slot``
+     - retarget
+     - No retarget while the passes are done. Before the first frame they only choose which words the stray reads
+       fetch, and a row slot of 6 or 7 names no macro.
+   * - Macro addresses, write addresses, pipeline tags and data, the reorder store, skid data
+     - with their valid bit
+     - Each is used only with a valid bit, chip enable or handshake that the reset clears.
+   * - ``u_reset`` port and leaf registers
+     - none
+     - They are the reset. They are unknown for at most two edges after ``rst_n`` falls, which the minimum reset length
+       covers.
+
+No register that the reset clears is behind a clock gate. The sizes, the limits and the configuration fields are,
+and each of their gates opens only in a state that the reset reaches through a configuration beat.
 
 Scan covers every flip-flop. After the floorplan, a script on the database swaps each DFFHQN flip-flop for the SDFH scan
 flip-flop of the same drive, with its scan enable on ``scan_en``. After global placement the flip-flops are stitched by

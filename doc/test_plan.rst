@@ -68,13 +68,13 @@ The start state of the power-up reset depends on where the runs are made.
      - four-state simulation (Icarus) from all-unknown state with idle inputs, requiring every control output to be
        known from edge 3 on
    * - ``tests/reset/power_up.sh``
-     - the configuration run from four chosen power-up states of the frame limits, the left writer's progress and the
+     - the configuration run from five chosen power-up states of the frame limits, the left writer's progress and the
        left window buffer (below)
 
 The random-start script and the power-up script build the bench with Verilator on their own. The frame limits
 (``u_config.last_row``) and the left writer's progress are not reset, so a power-up ``last_row`` of 2045 or more puts
 the reset target's window rows inside the frame, and the left window buffer reads the left-row macros after the reset.
-The power-up script runs the bench's ``+test=config +seed=5 +gaps=20 +stall=20`` from four such states, each chosen so
+The power-up script runs the bench's ``+test=config +seed=5 +gaps=20 +stall=20`` from five such states, each chosen so
 that a read is in flight or granted when the first frame starts, and the bench checks at that frame start that the
 state's read really is there, so a state whose timing drifts fails instead of passing without its hazard.
 
@@ -102,9 +102,16 @@ state's read really is there, so a state whose timing drifts fails instead of pa
      - a black read granted in the frame-start cycle
      - fails
      - passes
+   * - ``all_high``
+     - reads of both passes, with every limit and progress counter at its maximum, so that the row-above prefetch
+       also reads plane macro 0 before the frame
+     - fails
+     - passes
 
-With ``last_row`` at 2045 only window row 0 of the reset target lies inside the frame, and no pixel of the first row
-uses window row 0, so the stray return is not seen at the ports. The same holds at 2046. The frozen RTL's failures
+With ``last_row`` at 2045 or 2046 only window rows 0 and 1 of the reset target (image rows -2 and -1 of the first
+row) lie inside the frame, and no pixel of the first row uses them, so the stray return is not seen at the ports. A
+wrong result needs ``last_row`` at 2047 and a read of window row 2 granted in the cycle before the frame start or in
+it, which in this run is a frame start 3, 4, 6 or 7 cycles after the reset. The frozen RTL's failures
 stay a listed miss. ``make ci`` runs the power-up script, the random-start runs, the four-state reset and the bench on
 the patched copy of release 1.2, and the random-start runs and the four-state reset on the frozen RTL. Random starts
 reach a state of this kind too rarely to show it.

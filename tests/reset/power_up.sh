@@ -13,6 +13,7 @@ states=(
   red_in_flight
   last_row_2045
   grant_at_start
+  all_high
 )
 
 fail() {

@@ -61,6 +61,24 @@ module power_up_tb;
         expected_grant = 2'b10;
       end
 
+      // Every frame limit and progress counter at its maximum, so the row-above prefetch reads plane macro 0 too
+      "all_high": begin
+        for (int j = 0; j < 5; j++) begin
+          bench.dut.u_left_window.g_pass[0].row_slot[j] = 3'(j);
+          bench.dut.u_left_window.g_pass[1].row_slot[j] = 3'((j + 2) % 6);
+        end
+        bench.dut.u_config.last_word4 = 8'hFF;
+        bench.dut.u_config.last_word16 = 6'h3F;
+        bench.dut.u_config.last_column = 11'h7FF;
+        bench.dut.u_config.frame_height = 11'h7FF;
+        bench.dut.u_config.width_words = 7'h7F;
+        bench.dut.u_plane_writer.plane_row = 11'h7FF;
+        bench.dut.u_plane_writer.plane_word = 8'hFF;
+        bench.dut.u_candidate_select.g_above[0].word_low = 10'd0;
+        bench.dut.u_candidate_select.g_above[1].word_low = 10'd0;
+        expected_issue = 2'b11;
+      end
+
       default: begin
         $display("BENCH FAIL unknown power-up state %s", state);
         $finish;
