@@ -29,7 +29,7 @@ define run_script
 	. $(ORFS_VARS) && ODB=$(2) openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(1) 2>&1 | tee $(REPORTS)/$(3)
 endef
 
-.PHONY: all ci synth floorplan global_place place flow-ci place-report images cts global_route route final eco eco-rtl patch-synth views \
+.PHONY: all ci synth floorplan global_place place flow-ci place-report images cts global_route route final eco eco-rtl patch-synth patch-eco views \
 	signoff clean-flow FORCE
 all: place
 
@@ -221,6 +221,63 @@ $(STAMPS)/patch_synth.done: $(STAMPS)/patch_synth.hash $(if $(wildcard $(PATCH_R
 	@touch $@
 
 patch-synth: $(STAMPS)/patch_synth.done
+
+# FUNCTIONAL ECO
+# The patched RTL's logic goes into release 1.1's routed database (the hold ECO's) without a re-spin.
+# eco/cone_patch.py compares the database's netlist with the patched synthesis by random-simulation
+# signatures and writes the edit: the fan-in cones of every changed register and clock-gate enable,
+# and the gates left dead. flow/patch_eco.tcl applies it in one session, places the new cells beside
+# their loads with every other cell locked, and routes the nets whose pins changed
+# (flow/patch_route.tcl). The flow's fill and final report then give the patch its own extraction,
+# on which the hold ECO's threshold swap and its six corner and mode checks run again.
+PATCH_VT = ASAP7_USE_VT='LVT SLVT RVT'
+PATCH_VARS = $(FLOW_DIR)/objects/asap7/stettler/$(PATCH_VARIANT)/vars.sh
+PATCH_LOGS = $(FLOW_DIR)/logs/asap7/stettler/$(PATCH_VARIANT)
+PATCH_REPORTS = $(FLOW_DIR)/reports/asap7/stettler/$(PATCH_VARIANT)
+PATCH_EDIT = $(FLOW_DIR)/objects/asap7/stettler/$(PATCH_VARIANT)/edit
+PATCH_START = $(ECO_RESULTS)/6_final.odb
+RELEASE_VARIANT = patch_final
+RELEASE_RESULTS = $(FLOW_DIR)/results/asap7/stettler/$(RELEASE_VARIANT)
+RELEASE_VARS = $(FLOW_DIR)/objects/asap7/stettler/$(RELEASE_VARIANT)/vars.sh
+RELEASE_LOGS = $(FLOW_DIR)/logs/asap7/stettler/$(RELEASE_VARIANT)
+release_session = . $(RELEASE_VARS) && BASE_RESULTS=$(PATCH_RESULTS) ECO_STEP=$(1) ECO_CORNER=$(2) \
+	FLOW_MODE_SDC=constraints/$(3).sdc SCAN_EN_FREE=0 openroad -no_init -no_splash -threads $(4) -exit flow/eco.tcl \
+	> $(RELEASE_LOGS)/6_0_eco_$(1)_$(2)_$(3).log 2>&1
+release_checks = pids=; for check in $(ECO_CHECKS); do \
+	( $(call release_session,check,$${check%:*},$${check#*:},2) ) & pids="$$pids $$!"; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	{ grep -h "ECO CHECK PASS\|FLW-" $(RELEASE_LOGS)/6_0_eco_check_*.log || true; }; test $$status -eq 0
+
+$(STAMPS)/patch_eco.hash: $(STAMPS)/eco.hash $(STAMPS)/patch_synth.hash FORCE
+	$(call update_hash,cat $(STAMPS)/eco.hash $(STAMPS)/patch_synth.hash eco/cone_patch.py flow/patch_eco.tcl \
+		flow/patch_route.tcl flow/eco.tcl constraints/*.sdc; $(call config_through,VIEWS))
+
+$(STAMPS)/patch_eco.done: $(STAMPS)/patch_eco.hash $(if $(wildcard $(RELEASE_RESULTS)/6_final.gds),,FORCE) \
+		| $(STAMPS)/eco.done $(STAMPS)/patch_synth.done
+	@rm -f $@
+	@$(ORFS) FLOW_VARIANT=$(PATCH_VARIANT) $(PATCH_VT) vars > /dev/null
+	@$(ORFS) FLOW_VARIANT=$(RELEASE_VARIANT) $(PATCH_VT) vars > /dev/null
+	@mkdir -p $(PATCH_EDIT) $(PATCH_LOGS) $(PATCH_REPORTS) $(RELEASE_RESULTS) $(RELEASE_LOGS) \
+		$(FLOW_DIR)/reports/asap7/stettler/$(RELEASE_VARIANT)
+	. $(PATCH_VARS) && ECO_START_ODB=$(PATCH_START) ECO_NETLIST=$(PATCH_EDIT)/start.v ECO_LOCATIONS=$(PATCH_EDIT)/start.loc \
+		openroad -no_init -no_splash -exit flow/patch_eco.tcl > $(PATCH_LOGS)/5_0_patch_netlist.log 2>&1
+	. $(PATCH_VARS) && python3 eco/cone_patch.py --database $(PATCH_EDIT)/start.v --patched $(PATCH_RESULTS)/1_2_yosys.v \
+		--liberty $$LIB_FILES $$ADDITIONAL_LIBS --locations $(PATCH_EDIT)/start.loc --out $(PATCH_EDIT) \
+		2>&1 | tee $(PATCH_LOGS)/5_0_patch_cones.log
+	$(call timed,. $(PATCH_VARS) && ECO_START_ODB=$(PATCH_START) ECO_PATCH_DIR=$(PATCH_EDIT) \
+		ECO_RESULT_ODB=$(PATCH_RESULTS)/5_2_route.odb /usr/bin/time -v \
+		openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/patch_eco.tcl > $(PATCH_LOGS)/5_2_patch.log 2>&1,patch_route)
+	@grep -h "^Cells\|^Nets\|^Wires\|^Detailed route\|^Antenna\|^Largest\|^Existing\|Maximum resident\|Elapsed" \
+		$(PATCH_LOGS)/5_2_patch.log
+	cp $(RESULTS)/5_1_grt.sdc $(PATCH_RESULTS)/5_1_grt.sdc
+	$(call timed,$(ORFS) FLOW_VARIANT=$(PATCH_VARIANT) $(PATCH_VT) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill \
+		do-6_1_fill.sdc do-6_final.sdc do-6_report,patch_final_report)
+	$(call timed,$(call release_session,repair,FF,func,$(NUM_CORES)) && grep -h "^Swap\|^ECO" \
+		$(RELEASE_LOGS)/6_0_eco_repair_FF_func.log && $(release_checks),patch_hold)
+	$(call timed,$(ORFS) FLOW_VARIANT=$(RELEASE_VARIANT) $(PATCH_VT) do-6_final.sdc do-6_report do-gds,patch_gds)
+	@touch $@
+
+patch-eco: $(STAMPS)/patch_eco.done
 
 # HAND-OFF VIEWS
 # Each Liberty view is written in a session with one corner loaded, from constraints without a

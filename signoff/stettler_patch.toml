@@ -7,11 +7,49 @@ patience = 3                       # flat, about 50,000 cells and ten macros
 [vars]
 flow = "build/flow"
 
-# The patched RTL's own synthesis, and the layout of the functional ECO on release 1.1's database (make patch-eco)
+# The patched RTL's own synthesis, and the functional ECO on release 1.1's routed database after its hold repair
+# (make patch-eco)
 [files]
 synth = "$flow/results/asap7/stettler/patch/1_2_yosys.v"
-odb = "$flow/results/asap7/stettler/patch/6_final.odb"
-gds = "$flow/results/asap7/stettler/patch/6_final.gds"
+odb = "$flow/results/asap7/stettler/patch_final/6_final.odb"
+gds = "$flow/results/asap7/stettler/patch_final/6_final.gds"
+
+# ECO
+# The patch changes logic, so only the layout is frozen: every existing cell keeps its place, the clock tree, the
+# pins and the outline stay, and so do the layers that no signal route reaches.
+[frozen]
+start = "$flow/results/asap7/stettler/eco/6_final.odb"
+keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M8", "M9", "V7", "V8", "V9"]
+reason = "functional ECO of release 1.2 on release 1.1's routed database: new cells beside their registers, the changed nets rerouted, no existing cell moved"
+
+# ECO TARGETS
+# Set from the patch before the routed database was edited. The cone copy finds the nine changed read-pipeline flops
+# and needs at most one or two gates each (10 cells on the placed database), so 20 bounds the logic, with room for as
+# many antenna diodes as new gates.
+[[goal]]
+figure = "cells_added"
+max = 20
+
+# The nine old D gates, and nothing else that the sweep can free
+[[goal]]
+figure = "cells_removed"
+max = 9
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The hold ECO's threshold swap may run again after the reroute
+[[goal]]
+figure = "cells_resized"
+max = 10
+
+# 23 nets change pins. The router also rips up neighbours and clock nets in the clips that it opens; one changed net
+# on a small block took 6 others with it, 3 of them clock nets. Sixteen nets for each changed one gives 368, so 400.
+[[goal]]
+figure = "nets_rerouted"
+max = 400
 
 # MODES
 [[mode]]
