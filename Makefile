@@ -29,8 +29,8 @@ define run_script
 	. $(ORFS_VARS) && ODB=$(2) openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(1) 2>&1 | tee $(REPORTS)/$(3)
 endef
 
-.PHONY: all ci synth floorplan global_place place flow-ci place-report images cts global_route route final eco eco-rtl patch-synth patch-eco views \
-	signoff clean-flow FORCE
+.PHONY: all ci synth floorplan global_place place flow-ci place-report images cts global_route route final eco eco-rtl patch-synth \
+	patch-eco views signoff signoff-patch clean-flow FORCE
 all: place
 
 # STAGE HASHES
@@ -170,9 +170,9 @@ eco_checks = pids=; for check in $(ECO_CHECKS); do \
 	( $(call eco_session,check,$${check%:*},$${check#*:},2) ) & pids="$$pids $$!"; done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	{ grep -h "ECO CHECK PASS\|FLW-" $(ECO_LOGS)/6_0_eco_check_*.log || true; }; test $$status -eq 0
+# Release 1.1 stays the hand-off until the functional ECO (below) is routed and signed off
 HANDOFF_RESULTS = $(ECO_RESULTS)
 HANDOFF_VARS = $(ECO_VARS)
-SIGNOFF_DIR = build/signoff/stettler
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(if $(wildcard $(ECO_RESULTS)/6_final.gds),,FORCE) | $(STAMPS)/final.done
 	@rm -f $@
@@ -248,9 +248,17 @@ release_checks = pids=; for check in $(ECO_CHECKS); do \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	{ grep -h "ECO CHECK PASS\|FLW-" $(RELEASE_LOGS)/6_0_eco_check_*.log || true; }; test $$status -eq 0
 
+# The stage does not converge yet (runs/, Functional ECO, run 7). The router's first pass stopped with DRT-1231 (a pin
+# without an access point) at the SE pins of two flip-flops on these scan-enable nets, which the edit does not touch,
+# so their wires go as well. The next run stopped at two other pins. Dropping the guides of the nets that keep their
+# wires, against track-assignment wires laid over their own, left the violations and the stops exactly as they were.
+PATCH_EXTRA_NETS = net10699 net10704
+PATCH_KEPT_GUIDES = drop
+
 $(STAMPS)/patch_eco.hash: $(STAMPS)/eco.hash $(STAMPS)/patch_synth.hash FORCE
 	$(call update_hash,cat $(STAMPS)/eco.hash $(STAMPS)/patch_synth.hash eco/cone_patch.py flow/patch_eco.tcl \
-		flow/patch_route.tcl flow/eco.tcl constraints/*.sdc; $(call config_through,VIEWS))
+		flow/patch_route.tcl flow/eco.tcl constraints/*.sdc; $(call config_through,VIEWS); \
+		echo '$(PATCH_EXTRA_NETS) $(PATCH_KEPT_GUIDES)')
 
 $(STAMPS)/patch_eco.done: $(STAMPS)/patch_eco.hash $(if $(wildcard $(RELEASE_RESULTS)/6_final.gds),,FORCE) \
 		| $(STAMPS)/eco.done $(STAMPS)/patch_synth.done
@@ -265,6 +273,7 @@ $(STAMPS)/patch_eco.done: $(STAMPS)/patch_eco.hash $(if $(wildcard $(RELEASE_RES
 		--liberty $$LIB_FILES $$ADDITIONAL_LIBS --locations $(PATCH_EDIT)/start.loc --out $(PATCH_EDIT) \
 		2>&1 | tee $(PATCH_LOGS)/5_0_patch_cones.log
 	$(call timed,. $(PATCH_VARS) && ECO_START_ODB=$(PATCH_START) ECO_PATCH_DIR=$(PATCH_EDIT) \
+		ECO_EXTRA_NETS='$(PATCH_EXTRA_NETS)' ECO_KEPT_GUIDES=$(PATCH_KEPT_GUIDES) \
 		ECO_RESULT_ODB=$(PATCH_RESULTS)/5_2_route.odb /usr/bin/time -v \
 		openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/patch_eco.tcl > $(PATCH_LOGS)/5_2_patch.log 2>&1,patch_route)
 	@grep -h "^Cells\|^Nets\|^Wires\|^Detailed route\|^Antenna\|^Largest\|^Existing\|Maximum resident\|Elapsed" \
@@ -311,16 +320,18 @@ views: $(STAMPS)/views.done
 # runs/signoff.csv after a change that moves the main figures.
 -include flow/own_checks.mk
 
-own_check_script = ODB=$(2) openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/$(1) || failed=1;
-
 signoff: eco views
+	@mkdir -p build/signoff
 	@failed=0; \
-	signoff run signoff/stettler.toml -D flow=$(FLOW_DIR) --out $(SIGNOFF_DIR) -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed=1; \
-	$(if $(wildcard flow/own_checks.mk),$(MAKE) --no-print-directory own-checks || failed=1;, \
-		$(call own_check_script,check_floorplan.tcl,$(RESULTS)/3_3_place_gp.odb) \
-		$(call own_check_script,check_vt.tcl,$(HANDOFF_RESULTS)/6_final.odb) \
-		$(call own_check_script,report_compare_select.tcl,$(HANDOFF_RESULTS)/6_final.odb)) \
+	signoff run signoff/stettler.toml -D flow=$(FLOW_DIR) --out build/signoff/stettler -j $(NUM_CORES) $(SIGNOFF_ARGS) \
+		|| failed=1; \
+	$(MAKE) --no-print-directory own-checks || failed=1; \
 	exit $$failed
+
+# The functional ECO's configuration, once make patch-eco has built its database
+signoff-patch: patch-eco
+	signoff run signoff/stettler_patch.toml -D flow=$(FLOW_DIR) --out build/signoff/stettler-patch -j $(NUM_CORES) \
+		$(SIGNOFF_ARGS)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -35,6 +35,7 @@ own-checks:
 	$(call own_check,database,test -f $(OWN_ODB) && test -f $(OWN_SYNTH_ODB) && ls -l $(OWN_ODB) $(OWN_SYNTH_ODB),stettler)
 	$(call own_check,scan_shift,THREADS=$(OWN_THREADS) scripts/scan_shift.sh $(OWN_ODB) $(OWN_DIR)/scan,"SCAN PASS")
 	$(call own_check,reset_x,scripts/reset_x.sh rtl $(OWN_DIR)/reset,"RESET PASS: rtl")
+	$(call own_check,reset_x_patch,scripts/reset_x.sh build/eco/rtl $(OWN_DIR)/reset-patch,"RESET PASS: build/eco/rtl")
 	$(call own_check,clock_func_SS,$(call clock_report,func,SS),$(CLOCK_SECTIONS))
 	$(call own_check,clock_func_TT,$(call clock_report,func,TT),$(CLOCK_SECTIONS))
 	$(call own_check,clock_func_FF,$(call clock_report,func,FF),$(CLOCK_SECTIONS))

@@ -23,6 +23,16 @@ if {[info exists ::env(ECO_EXTRA_NETS)]} {
   }
 }
 
+# Fallback: every signal net is routed again on the frozen placement and tree, from its global-route guides
+if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      lappend changed_nets $net
+    }
+  }
+  set changed_nets [lsort -unique $changed_nets]
+}
+
 # A net keeps its wires unless its pins changed, so the router reads it back as routed
 set destroyed 0
 foreach net $changed_nets {
@@ -35,6 +45,18 @@ foreach net $changed_nets {
 puts "Wires removed from changed nets: $destroyed of [llength $changed_nets]"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_patch.rpt
+
+# Without their guides, the nets that keep their wires get no track-assignment wires laid over the kept ones
+if {[info exists ::env(ECO_KEPT_GUIDES)] && $::env(ECO_KEPT_GUIDES) eq "drop"} {
+  set dropped 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      $net clearGuides
+      incr dropped
+    }
+  }
+  puts "Guides dropped from nets that keep their wires: $dropped"
+}
 
 # WIRES BEFORE THE ROUTER
 # The size and the step count of each net's wire encoding, so that the stage can count the nets that the router

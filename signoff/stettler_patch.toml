@@ -50,6 +50,9 @@ max = 10
 [[goal]]
 figure = "nets_rerouted"
 max = 400
+# If the fallback reroutes every signal net on the frozen placement and tree (ECO_REROUTE_ALL in
+# flow/patch_route.tcl), this goal becomes max = 79000, for the 78,591 routed signal nets of release 1.1 and the 10
+# new ones, and [frozen] keeps only M8, M9 and V7 to V9 as now. The fallback has not run.
 
 # MODES
 [[mode]]
