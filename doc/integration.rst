@@ -14,6 +14,12 @@ flavour of the same footprint. Its sign-off run gave SIGNOFF PASS, and the secti
 figures. Figures that rest on
 the typical-only SRAM models are estimates.
 
+Release 1.1 keeps the power-up fault that the Stettler-SME interface describes in section Reset: with a power-up last
+row index of 2047, results of the first frame after power-up can be wrong. Later frames, and frames after a later
+reset, are not affected, so an SoC can discard the first frame's results after power-up. That workaround follows
+from the interface's description and has no test of its own. Release 1.2 mends the fault by a functional ECO, which
+has no routed database yet and is not delivered (runs/, Functional ECO, run 7).
+
 Hand-off views
 --------------
 

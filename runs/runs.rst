@@ -89,3 +89,13 @@ FF, before repair at placement and after it from the clock tree on. Area is the 
      - 0 (no wire changed)
      - 0 (sign-off drc, 107 of 532 windows)
      - 11,001 routed (sign-off's count)
+   * - `Functional ECO, run 7 <function_eco_7.rst>`_
+     - ae065d1 (attempt 1) and 95a748a (attempt 3, attempt 2 without its guide setting), on release 1.1's rebuilt
+       routed database, RTL 907c798 with eco/rtl.patch
+     - edit and placement; the incremental detailed route stopped with DRT-1231 in all three attempts (not signed off)
+     - not timed (no routed ECO database)
+     - not timed
+     - not timed
+     - not reported by the incremental global route
+     - 496 to 1,107 in the router's first pass
+     - not read (10 cells added and 9 removed by the edit)

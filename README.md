@@ -17,9 +17,19 @@ f0d5b20: `signoff run --release` on the same databases also gave SIGNOFF PASS (3
 them). One own test, `tests/reset/power_up.sh`, is a listed miss of the frozen RTL (below). Release 1.0 (commit
 b178554, not signed off) is superseded.
 
+Release 1.2, a functional ECO that mends that miss, is under way and not signed off. Its RTL patch (`eco/rtl.patch`:
+a frame start drops every left-row read in flight) passes the power-up test from all five of its states, the formal
+`power_up` task without the legal-limits assumption, the bench, coverage and mutants. CI runs the bench, the
+power-up test, the reset tests and that proof on the patched copy. The ECO stage (`make patch-eco`) copies the changed logic into release 1.1's routed database (10
+cells added, 9 removed, no existing cell moved), but its incremental detailed route stopped with DRT-1231 in all
+three attempts (runs/, Functional ECO, run 7). Release 1.1 therefore stays the signed-off hand-off, and its views are
+the ones delivered.
+
 ## Targets and results
 
-Every layout and sign-off figure below is from run 6's sign-off run of commit f0d5b20 on the ECO database. Figures
+Every layout and sign-off figure below is from run 6's sign-off run of commit f0d5b20 on the ECO database. Run 7
+rebuilt that database on another machine from the same commits and got the same routing (540,018 um of wire, 832,278
+vias) and the same eight hold swaps. Figures
 that rest on the typical-only SRAM models (macro timing, power, IR drop) are estimates.
 
 | Target | Limit | Measured | Run |
@@ -75,8 +85,16 @@ Closed:
 
 Open, each with its row in `signoff/pending` where `signoff` judges it:
 
-- power_up (own): `tests/reset/power_up.sh` fails. The frozen RTL resets neither the frame limits nor the left row
-  writer's progress, so a power-up last row index of 2045 or more lets a read in flight into the first frame.
+- power_up (own): `tests/reset/power_up.sh` fails on the frozen RTL in four of its five power-up states. The frozen
+  RTL resets neither the frame limits nor the left row writer's progress, so with a power-up last row index of 2047
+  a read in flight at the first frame start is taken into the first frame. The patched copy passes every state.
+- patch_eco (own): the functional ECO of release 1.2 has no routed database. On release 1.1's database the router
+  flagged 496 to 1,107 violations in the kept wiring in its first pass and stopped with DRT-1231 (a pin without an
+  access point) at pins of untouched nets, with the changed nets' guides alone or with every net's, and after the
+  wires of the first two stopping nets were removed. Each attempt took 19 to 28 minutes and 34 GB on 8 threads. The
+  fallback, a reroute of every signal net on the frozen placement and tree, was not run, and the ECO configuration
+  (`signoff/stettler_patch.toml`) has had no sign-off run beyond its sources. The DRC sample on further seeds that
+  release 1.2 calls for is listed in runs/, Functional ECO, run 7.
 - The ECO stage mends hold only where a path has a cell to slow by a flavour swap. A miss that needs new cells and
   new wires has no working ECO: the rerouting stage tried before does not converge in detailed routing on this block
   (runs/, ECO stage). Detailed routing takes about 4 hours and peaks at 35 GB on 8 threads, so only one runs at a
@@ -94,8 +112,10 @@ Flat timing across a hierarchy does not apply, because `stettler` is one flat bl
 Our own checks beside `signoff` (`make own-checks`, 13 of 13 passed in run 6): the scan shift simulation through
 every chain, the four-state reset simulation with idle inputs (also in CI), the floorplan and scan check, the SLVT
 share, utilization, clock skew, insertion delay and SRAM clock lead at each corner and mode, and the compare-select
-path report. Resets from random power-up states (`tests/reset/random_start.sh`) and the scan reorder's tail test
-run in CI; `tests/reset/power_up.sh` is a listed miss and not in CI.
+path report. Since run 6 a fourteenth check runs the four-state reset simulation on the patched copy as well; it
+passes on its own and has not yet run inside a whole `make own-checks`. Resets from random power-up states
+(`tests/reset/random_start.sh`) and the scan reorder's tail test run in CI. `tests/reset/power_up.sh` runs in CI on
+the patched copy only, since it is a listed miss of the frozen RTL.
 
 ## Using it
 
@@ -109,8 +129,9 @@ Test command (what CI runs):
 
 It runs the model's self-checks, `signoff run signoff/stettler.toml --only lock,design,bench,coverage,mutants`, the
 flow through global placement with its checks, `signoff run --early` on the placed database, and our own floorplan,
-scan, four-state reset, random-start reset and threshold-voltage checks and the scan reorder's tail test, and ends
-with a passed/failed count.
+scan, four-state reset, random-start reset and threshold-voltage checks and the scan reorder's tail test. On the
+patched copy of release 1.2 (`make eco-rtl`) it runs the bench (`signoff/stettler_patch.toml`), the power-up test,
+the random-start and four-state resets and the formal `power_up` task. It ends with a passed/failed count.
 
 Sign-off (hours, outside CI):
 
@@ -124,6 +145,10 @@ stage: `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `fina
 `build/signoff/`. The bench cases in `tests/cases/` are generated by `python3 model/make_cases.py`.
 `python3 scripts/report_model_arcs.py` prints the timing models' largest port arcs, as quoted in the integration notes.
 
+The functional ECO of release 1.2 has its own targets: `make eco-rtl` (the patched copy in `build/eco/rtl/`),
+`patch-synth`, `patch-eco` (edit, placement, incremental route, final report and hold repair on release 1.1's
+database), `signoff-patch`, `eco-tests` and `eco-formal`.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -136,6 +161,7 @@ stage: `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `fina
 | constraints/ | `func.sdc` and `shift.sdc` |
 | flow/ | the flow configuration and our own Tcl hooks |
 | scripts/ | CI and our own checks |
-| signoff/ | the sign-off configuration, the locked limits and the pending list |
+| signoff/ | the sign-off configurations (release 1.1 and the functional ECO), the locked limits and the pending list |
+| eco/ | the functional ECO's RTL and proof patches, its design file, its checks and the cone-copy script |
 | doc/ | specification, interface, integration notes, test plan and design review |
 | runs/ | the run table and a record of each run that decided something |
