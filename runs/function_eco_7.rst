@@ -53,7 +53,8 @@ The power-up test fails on the frozen RTL and passes on the patched copy:
      - PASS
 
 On the patched copy the formal ``power_up`` task, which has no legal-limits assumption, passes (abc pdr, 75 s in CI),
-and the same proof fails on the frozen RTL (``needed_return_pending`` at step 23). The bench, coverage and mutants
+and the same proof fails on the frozen RTL (``needed_return_pending`` at step 23, 539 s,
+``function_eco_7/formal_power_up_frozen.txt``). The bench, coverage and mutants
 pass on the patched copy (``signoff run signoff/stettler_patch.toml --only design,bench,coverage,mutants``), with the
 same six mutant survivors as the frozen RTL.
 
@@ -121,13 +122,21 @@ wires. The router never finished. Three attempts, each on 8 threads with nothing
      - 28 min, 34.0 GB
 
 Track assignment laid 581,618 wires in attempt 2 and 559 in attempt 3, yet the violations and the stops were the
-same, so they do not come from the overlaid tracks. The router opens every clip of the die in its first pass, as in
-a full route, which is where the 34 GB come from whatever the number of nets to route, and it flags some 1,100
-violations in the kept wiring that it reads back. The routed database had none. Clearing them, it rips up untouched
-nets, and those at pins whose original access the pin-access step no longer offers stop it with DRT-1231. Where the
-violations sit was not read, because a stopped router writes no marker report. A detailed route on release 1.1's
-database with no edit at all, to show whether they come from the read-back alone, was started and had not ended
-when this record was written.
+same, so they do not come from the overlaid tracks. A probe then ran the router on release 1.1's database with no
+edit at all (``read_db``, ``remove_fillers``, ``detailed_route -droute_end_iter 1`` on 8 threads,
+``function_eco_7/route_no_edit.txt``). It flagged 479 violations at 30% of its first pass and 745 at 60%, and stopped
+at exactly the two pins of attempt 1. The violations and the stops therefore come from the router reading back a
+routed block in a new session, not from the patch. The database had no violation when its own route ended, and its
+wiring passes sign-off's ``routing`` and ``drc`` groups. The router's first pass opens every clip of the die, as in a
+full route, which explains the 34 GB whatever the number of nets to route. Where the markers sit was not read,
+because a router that stops writes no marker report.
+
+The flow's own antenna repair routes again without this trouble because it stays in the session of the full route,
+where the router keeps its own model of the wiring and is told of each change. That points to the next attempt: in
+one session, rebuild release 1.1's route from ``5_1_grt.odb`` with the flow's arguments and thread count (which
+reproduces it exactly, as this run showed), apply the hold swaps and the edit there, and let the router route the
+changed nets incrementally. It costs one full route, 1 h 43 min here. The DEF-based route that ``signoff help
+closing`` describes, with every held net made special, is the other candidate.
 
 Not done
 --------
@@ -142,3 +151,10 @@ Not done
   report and no sign-off run of the ECO configuration (``signoff/stettler_patch.toml``). Release 1.1 (f0d5b20)
   stays the signed-off hand-off, and its views are the ones delivered.
 - The sign-off ``equiv`` and ``rtl`` groups have not checked the cone copy, which rests on signatures so far.
+- The ``drc`` group on four further seeds, asked for on the release 1.2 GDS, has no GDS to run on. Two seeds on
+  release 1.1's GDS, started with 3 cores each, were stopped after about 30 minutes to free memory and cores for the
+  router probe and CI, so no further seed has a result, and DRC still rests on 107 of the 532 windows at the default
+  seed.
+- The ECO configuration's goals and ``[frozen]`` table were tried on no ECO database. The figure names were read
+  from a probe of the ``frozen`` group on two of the base run's databases, and on a small block the group counted
+  neither removed fillers as removed cells nor rerouted clock nets as clock-tree changes.

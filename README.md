@@ -91,7 +91,9 @@ Open, each with its row in `signoff/pending` where `signoff` judges it:
 - patch_eco (own): the functional ECO of release 1.2 has no routed database. On release 1.1's database the router
   flagged 496 to 1,107 violations in the kept wiring in its first pass and stopped with DRT-1231 (a pin without an
   access point) at pins of untouched nets, with the changed nets' guides alone or with every net's, and after the
-  wires of the first two stopping nets were removed. Each attempt took 19 to 28 minutes and 34 GB on 8 threads. The
+  wires of the first two stopping nets were removed. Each attempt took 19 to 28 minutes and 34 GB on 8 threads. A
+  probe with no edit at all stopped at the same pins, so the cause is the router reading back a routed block in a new
+  session, not the patch. The
   fallback, a reroute of every signal net on the frozen placement and tree, was not run, and the ECO configuration
   (`signoff/stettler_patch.toml`) has had no sign-off run beyond its sources. The DRC sample on further seeds that
   release 1.2 calls for is listed in runs/, Functional ECO, run 7.
