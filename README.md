@@ -17,13 +17,13 @@ f0d5b20: `signoff run --release` on the same databases also gave SIGNOFF PASS (3
 them). One own test, `tests/reset/power_up.sh`, is a listed miss of the frozen RTL (below). Release 1.0 (commit
 b178554, not signed off) is superseded.
 
-Release 1.2, a functional ECO that mends that miss, is under way and not signed off. Its RTL patch (`eco/rtl.patch`:
-a frame start drops every left-row read in flight) passes the power-up test from all five of its states, the formal
-`power_up` task without the legal-limits assumption, the bench, coverage and mutants. CI runs the bench, the
-power-up test, the reset tests and that proof on the patched copy. The ECO stage (`make patch-eco`) copies the changed logic into release 1.1's routed database (10
-cells added, 9 removed, no existing cell moved), but its incremental detailed route stopped with DRT-1231 in all
-three attempts (runs/, Functional ECO, run 7). Release 1.1 therefore stays the signed-off hand-off, and its views are
-the ones delivered.
+Release 1.2, a functional ECO that mends that miss, is under way and not signed off. Its RTL patch (`eco/rtl.patch`: a
+frame start drops every left-row read in flight) passes the power-up test from all five of its states, the formal
+`power_up` task without the legal-limits assumption, the bench, coverage and mutants. CI runs the bench, the power-up
+test, the reset tests and that proof on the patched copy. The ECO stage (`make patch-eco`) copies the changed logic into
+release 1.1's routed database (10 cells added, 9 removed, no existing cell moved), but its incremental detailed route
+stopped with DRT-1231 in all three attempts (runs/, Functional ECO, run 7). Release 1.1 therefore stays the signed-off
+hand-off, and its views are the ones delivered.
 
 ## Targets and results
 
