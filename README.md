@@ -18,19 +18,19 @@ them). One own test, `tests/reset/power_up.sh`, is a listed miss of the frozen R
 b178554, not signed off) is superseded.
 
 Release 1.2, a functional ECO that mends that miss, is under way and not signed off. Its RTL patch (`eco/rtl.patch`: a
-frame start drops every left-row read in flight) passes the power-up test from all five of its states, the formal
-`power_up` task without the legal-limits assumption, the bench, coverage and mutants. CI runs the bench, the power-up
-test, the reset tests and that proof on the patched copy. The ECO stage (`make patch-eco`) copies the changed logic into
-release 1.1's routed database (10 cells added, 9 removed, no existing cell moved), but its incremental detailed route
-stopped with DRT-1231 in all three attempts (runs/, Functional ECO, run 7). Release 1.1 therefore stays the signed-off
-hand-off, and its views are the ones delivered.
+frame start drops every left-row read in flight) makes the patched copy pass the power-up test from all five of its
+states, the formal `power_up` task without the legal-limits assumption, the bench, coverage and mutants. CI runs the
+bench, the power-up test, the reset tests and that proof on the patched copy. The ECO stage (`make patch-eco`) copies
+the changed logic into release 1.1's routed database (10 cells added, 9 removed, no existing cell moved), but its
+incremental detailed route stopped with DRT-1231 in all three attempts (runs/, Functional ECO, run 7, commits ae065d1
+and 95a748a). Release 1.1 therefore stays the signed-off hand-off, and its views are the ones delivered.
 
 ## Targets and results
 
-Every layout and sign-off figure below is from run 6's sign-off run of commit f0d5b20 on the ECO database. Run 7
-rebuilt that database on another machine from the same commits and got the same routing (540,018 um of wire, 832,278
-vias) and the same eight hold swaps. Figures
-that rest on the typical-only SRAM models (macro timing, power, IR drop) are estimates.
+Every layout and sign-off figure below is from run 6's sign-off run of commit f0d5b20 on the ECO database. Run 7 (make
+eco at commit 14246d9) rebuilt that database on another machine from the same commits and got the same routing (540,018
+um of wire, 832,278 vias) and the same eight hold swaps. Figures that rest on the typical-only SRAM models (macro
+timing, power, IR drop) are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
