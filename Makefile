@@ -248,17 +248,18 @@ release_checks = pids=; for check in $(ECO_CHECKS); do \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	{ grep -h "ECO CHECK PASS\|FLW-" $(RELEASE_LOGS)/6_0_eco_check_*.log || true; }; test $$status -eq 0
 
-# The stage does not converge yet (runs/, Functional ECO, run 7). The router's first pass stopped with DRT-1231 (a pin
-# without an access point) at the SE pins of two flip-flops on these scan-enable nets, which the edit does not touch,
-# so their wires go as well. The next run stopped at two other pins. Dropping the guides of the nets that keep their
-# wires, against track-assignment wires laid over their own, left the violations and the stops exactly as they were.
-PATCH_EXTRA_NETS = net10699 net10704
-PATCH_KEPT_GUIDES = drop
+# The edit session starts from the flow's global route (flow/patch_eco.tcl, section START). PATCH_ROUTE_MODE = rebuild
+# routes it again as the flow did and reroutes the changed nets in that session; that crashed in the global
+# router (runs/, Functional ECO, run 8). PATCH_ROUTE_MODE = once, the fallback, puts the edit into the global route
+# and routes every signal net once, on release 1.1's placement and clock tree.
+PATCH_GRT = $(RESULTS)/5_1_grt.odb
+PATCH_ROUTE_MODE = once
+route_totals = grep -m2 -E '^Total wire length =|^Total number of vias =' $(1)
 
 $(STAMPS)/patch_eco.hash: $(STAMPS)/eco.hash $(STAMPS)/patch_synth.hash FORCE
 	$(call update_hash,cat $(STAMPS)/eco.hash $(STAMPS)/patch_synth.hash eco/cone_patch.py flow/patch_eco.tcl \
-		flow/patch_route.tcl flow/eco.tcl constraints/*.sdc; $(call config_through,VIEWS); \
-		echo '$(PATCH_EXTRA_NETS) $(PATCH_KEPT_GUIDES)')
+		flow/patch_route.tcl flow/eco.tcl constraints/*.sdc $(ECO_RESULTS)/6_0_eco_swaps.txt; \
+		$(call config_through,VIEWS); echo $(PATCH_ROUTE_MODE))
 
 $(STAMPS)/patch_eco.done: $(STAMPS)/patch_eco.hash $(if $(wildcard $(RELEASE_RESULTS)/6_final.gds),,FORCE) \
 		| $(STAMPS)/eco.done $(STAMPS)/patch_synth.done
@@ -272,12 +273,15 @@ $(STAMPS)/patch_eco.done: $(STAMPS)/patch_eco.hash $(if $(wildcard $(RELEASE_RES
 	. $(PATCH_VARS) && python3 eco/cone_patch.py --database $(PATCH_EDIT)/start.v --patched $(PATCH_RESULTS)/1_2_yosys.v \
 		--liberty $$LIB_FILES $$ADDITIONAL_LIBS --locations $(PATCH_EDIT)/start.loc --out $(PATCH_EDIT) \
 		2>&1 | tee $(PATCH_LOGS)/5_0_patch_cones.log
-	$(call timed,. $(PATCH_VARS) && ECO_START_ODB=$(PATCH_START) ECO_PATCH_DIR=$(PATCH_EDIT) \
-		ECO_EXTRA_NETS='$(PATCH_EXTRA_NETS)' ECO_KEPT_GUIDES=$(PATCH_KEPT_GUIDES) \
-		ECO_RESULT_ODB=$(PATCH_RESULTS)/5_2_route.odb /usr/bin/time -v \
+	$(call timed,. $(PATCH_VARS) && ECO_ROUTE_FROM=$(PATCH_GRT) ECO_ROUTE_MODE=$(PATCH_ROUTE_MODE) ECO_PATCH_DIR=$(PATCH_EDIT) \
+		ECO_SWAPS=$(ECO_RESULTS)/6_0_eco_swaps.txt ECO_RESULT_ODB=$(PATCH_RESULTS)/5_2_route.odb /usr/bin/time -v \
 		openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/patch_eco.tcl > $(PATCH_LOGS)/5_2_patch.log 2>&1,patch_route)
-	@grep -h "^Cells\|^Nets\|^Wires\|^Detailed route\|^Antenna\|^Largest\|^Existing\|Maximum resident\|Elapsed" \
+	@grep -h "^Route of\|^Cells\|^Nets\|^Wires\|^Detailed route\|^Antenna\|^Largest\|^Existing\|^Hold swaps\|Maximum resident\|Elapsed" \
 		$(PATCH_LOGS)/5_2_patch.log
+	$(if $(filter rebuild,$(PATCH_ROUTE_MODE)),$(call route_totals,$(LOGS)/5_2_route.log) > $(PATCH_LOGS)/5_2_route_totals_flow.txt \
+		&& $(call route_totals,$(PATCH_LOGS)/5_2_patch.log) > $(PATCH_LOGS)/5_2_route_totals_rebuilt.txt \
+		&& test -s $(PATCH_LOGS)/5_2_route_totals_flow.txt && diff $(PATCH_LOGS)/5_2_route_totals_flow.txt \
+		$(PATCH_LOGS)/5_2_route_totals_rebuilt.txt && echo "Rebuilt route's totals equal the flow's")
 	cp $(RESULTS)/5_1_grt.sdc $(PATCH_RESULTS)/5_1_grt.sdc
 	$(call timed,$(ORFS) FLOW_VARIANT=$(PATCH_VARIANT) $(PATCH_VT) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill \
 		do-6_1_fill.sdc do-6_final.sdc do-6_report,patch_final_report)

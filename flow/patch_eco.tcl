@@ -1,10 +1,9 @@
-read_db $::env(ECO_START_ODB)
-set block [ord::get_db_block]
-
 # NETLIST FOR THE CONE PATCH
-# eco/cone_patch.py reads the netlist and the locations (cell centres and port pins in um). The run
-# ends here unless ECO_PATCH_DIR names the folder of its results as well.
+# eco/cone_patch.py reads release 1.1's netlist (ECO_START_ODB, the hold ECO's database) and the locations (cell
+# centres and port pins in um). With ECO_NETLIST set, the run writes them and ends.
 if {[info exists ::env(ECO_NETLIST)]} {
+  read_db $::env(ECO_START_ODB)
+  set block [ord::get_db_block]
   write_verilog $::env(ECO_NETLIST)
   set locations [open $::env(ECO_LOCATIONS) w]
   foreach inst [$block getInsts] {
@@ -21,8 +20,64 @@ if {[info exists ::env(ECO_NETLIST)]} {
   }
   close $locations
   puts "Netlist written to $::env(ECO_NETLIST), locations to $::env(ECO_LOCATIONS)"
-  if {![info exists ::env(ECO_PATCH_DIR)]} {
-    exit
+  exit
+}
+
+# THE ROUTER'S ARGUMENTS
+# Those of the flow's detailed route step, built from the same variables, so that every call here works to the
+# same rules as the route of release 1.1.
+proc flow_route_args {} {
+  set args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log]
+  foreach {name flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k VIA_IN_PIN_MIN_LAYER
+      -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer DISABLE_VIA_GEN -disable_via_gen
+      REPAIR_PDN_VIA_LAYER -repair_pdn_vias DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+      lappend args $flag $::env($name)
+    }
+  }
+  lappend args -verbose 1 -drc_report_iter_step 5
+  return $args
+}
+
+# START
+# A router started on a routed database in a new session reads the wiring back with its own pin access, finds
+# hundreds of violations in wiring that sign-off passed, and stops with DRT-1231 (a pin without an access point) at
+# pins that no edit touched (runs/, Functional ECO, run 7: three attempts and a probe with no edit at all). The
+# flow's own antenna loop calls the router again on a routed block only in the session that routed it.
+#
+# ECO_ROUTE_MODE=rebuild starts from the flow's global route (ECO_ROUTE_FROM), routes it with the flow's arguments
+# and thread count, which gives release 1.1's wiring again (the stage compares the router's totals with the flow's
+# log), runs the antenna loop as the flow's step does, and then edits and reroutes the changed nets in the same
+# session. That session crashed in the global router's end_incremental call, after the route and the edit (runs/,
+# Functional ECO, run 8).
+#
+# ECO_ROUTE_MODE=once is the fallback that the ECO's targets allow for: the edit goes into the flow's global route,
+# whose placement and clock tree are release 1.1's, the global router routes the changed nets incrementally, and
+# one detailed route with the flow's arguments routes every signal net from the guides. The sign-off frozen group
+# counts the nets whose wiring then differs from release 1.1's.
+read_db $::env(ECO_ROUTE_FROM)
+set block [ord::get_db_block]
+set route_args [flow_route_args]
+puts "Router arguments: $route_args"
+set route_mode $::env(ECO_ROUTE_MODE)
+if {$route_mode ni {rebuild once}} {
+  utl::error FLW 37 "ECO_ROUTE_MODE must be rebuild or once, not $route_mode."
+}
+if {$route_mode eq "rebuild"} {
+  set start [clock seconds]
+  detailed_route {*}$route_args
+  if {[repair_antennas]} {
+    detailed_route {*}$route_args
+  }
+  set rounds 1
+  while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+  }
+  puts "Route of release 1.1 rebuilt: [expr {[clock seconds] - $start}] s, [detailed_route_num_drvs] violations"
+  if {[detailed_route_num_drvs] > 0} {
+    utl::error FLW 34 "The rebuilt route has violations, which release 1.1's route had not."
   }
 }
 
@@ -43,16 +98,10 @@ proc read_list {path} {
   return $rows
 }
 
-# The routed database has its rows filled, so the new cells would find no free site
-remove_fillers
-
-# With ECO_PLACE_ONLY set, the edited and placed database is written unrouted
-set route [expr {![info exists ::env(ECO_PLACE_ONLY)]}]
+# The flow fills the rows only after the route, so the new cells find free sites
 
 # The global router records every net that the edit and the placement touch from here on
-if {$route} {
-  global_route -start_incremental
-}
+global_route -start_incremental
 
 # EXISTING CELLS BEFORE THE EDIT
 set existing [dict create]
@@ -173,8 +222,28 @@ foreach name [read_list $patch_dir/nets_changed.txt] {
   incr changed
 }
 puts "Nets whose pins changed: $changed"
-if {$route} {
-  source [file join [file dirname [info script]] patch_route.tcl]
+source [file join [file dirname [info script]] patch_route.tcl]
+
+# RELEASE 1.1'S HOLD SWAPS
+# The hold ECO of release 1.1 swapped these cells to RVT on the routed database. The flavours share their
+# footprint and pin shapes, so the swap needs no wire. Each cell must still have the master that the list
+# names before its swap.
+if {[[ord::get_db] findMaster BUFx2_ASAP7_75t_R] eq "NULL"} {
+  read_lef -library $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 }
+set swapped 0
+foreach line [read_list $::env(ECO_SWAPS)] {
+  lassign $line name old new
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
+    utl::error FLW 35 "Swap of $name from $old: the cell is missing or has another master."
+  }
+  set master [[ord::get_db] findMaster $new]
+  if {$master eq "NULL" || ![$inst swapMaster $master]} {
+    utl::error FLW 36 "Swap of $name to $new failed."
+  }
+  incr swapped
+}
+puts "Hold swaps of release 1.1 applied: $swapped"
 
 write_db $::env(ECO_RESULT_ODB)

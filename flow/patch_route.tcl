@@ -1,6 +1,6 @@
 # ROUTE THE CHANGED NETS
-# Sourced by flow/patch_eco.tcl after the edit and the placement, in the same session, since the global router
-# marks the nets that the edit touched from its start_incremental call onwards.
+# Sourced by flow/patch_eco.tcl after the edit and the placement, in the session that routed the block, since the
+# global router marks the nets that the edit touched from its start_incremental call onwards.
 set block [ord::get_db_block]
 
 set changed_nets {}
@@ -78,19 +78,16 @@ proc wire_signatures {} {
   return $signatures
 }
 
-set before [wire_signatures]
+# In the fallback no net has wires before the router, and the frozen group compares the result with release 1.1
+set count_moved [expr {$route_mode eq "rebuild"}]
+if {$count_moved} {
+  set before [wire_signatures]
+}
 
 # DETAILED ROUTE
-# The flow's own arguments, so that the router works to the same rules as the full route
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-  -verbose 1]
-if {[info exists ::env(OR_SEED)] && $::env(OR_SEED) ne ""} {
-  lappend route_args -or_seed $::env(OR_SEED)
-}
-if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne ""} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-
+# After a rebuilt route, the router that routed the block in this session keeps its own view of the kept wiring,
+# and routes the nets whose wires the global router destroyed, as in the flow's antenna loop. In the fallback it
+# routes every signal net from the guides.
 set start [clock seconds]
 detailed_route {*}$route_args
 puts "Detailed route of the patch: [expr {[clock seconds] - $start}] s"
@@ -116,6 +113,9 @@ if {$violations > 0} {
 }
 
 # NETS THE ROUTER CHANGED
+if {!$count_moved} {
+  return
+}
 set after [wire_signatures]
 set edited [dict create]
 foreach net $changed_nets {

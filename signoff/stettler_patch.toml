@@ -16,12 +16,13 @@ gds = "$flow/results/asap7/stettler/patch_final/6_final.gds"
 
 # ECO
 # The patch changes logic, so only the layout is frozen: every existing cell keeps its place, the clock tree, the
-# pins and the outline stay, and so do the layers that no signal route reaches.
+# pins and the outline stay, and so do the layers that no signal route reaches. The signal layers M1 to M7 are
+# routed again by the fallback (flow/patch_eco.tcl, ECO_ROUTE_MODE=once), so they are not frozen.
 [frozen]
 start = "$flow/results/asap7/stettler/eco/6_final.odb"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["M8", "M9", "V7", "V8", "V9"]
-reason = "functional ECO of release 1.2 on release 1.1's routed database: new cells beside their registers, the changed nets rerouted, no existing cell moved"
+reason = "functional ECO of release 1.2 on release 1.1's placement and clock tree: new cells beside their registers, no existing cell moved, every signal net routed again from the global route after the incremental route failed"
 
 # ECO TARGETS
 # Set from the patch before the routed database was edited. The cone copy finds the nine changed read-pipeline flops
@@ -45,14 +46,14 @@ max = 0
 figure = "cells_resized"
 max = 10
 
-# 23 nets change pins. The router also rips up neighbours and clock nets in the clips that it opens; one changed net
-# on a small block took 6 others with it, 3 of them clock nets. Sixteen nets for each changed one gives 368, so 400.
+# 23 nets change pins. The incremental route's bound was 400: the router also rips up neighbours and clock nets in
+# the clips that it opens; one changed net on a small block took 6 others with it, 3 of them clock nets, and sixteen
+# nets for each changed one gives 368. The incremental route did not converge (runs/, Functional ECO, runs 7 and 8),
+# and the fallback routes every signal net again on the frozen placement and tree. Its bound was written before it
+# ran: every signal net may change, the 78,591 routed signal nets of release 1.1 and the 10 new ones, so 79,000.
 [[goal]]
 figure = "nets_rerouted"
-max = 400
-# If the fallback reroutes every signal net on the frozen placement and tree (ECO_REROUTE_ALL in
-# flow/patch_route.tcl), this goal becomes max = 79000, for the 78,591 routed signal nets of release 1.1 and the 10
-# new ones, and [frozen] keeps only M8, M9 and V7 to V9 as now. The fallback has not run.
+max = 79000
 
 # MODES
 [[mode]]
