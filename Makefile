@@ -256,18 +256,16 @@ PATCH_GRT = $(RESULTS)/5_1_grt.odb
 PATCH_ROUTE_MODE = once
 route_totals = grep -m2 -E '^Total wire length =|^Total number of vias =' $(1)
 
-$(STAMPS)/patch_eco.hash: $(STAMPS)/eco.hash $(STAMPS)/patch_synth.hash FORCE
+# The route and the stages after it have a stamp each, so that a stop after the route does not cost the route
+$(STAMPS)/patch_route.hash: $(STAMPS)/eco.hash $(STAMPS)/patch_synth.hash FORCE
 	$(call update_hash,cat $(STAMPS)/eco.hash $(STAMPS)/patch_synth.hash eco/cone_patch.py flow/patch_eco.tcl \
-		flow/patch_route.tcl flow/eco.tcl constraints/*.sdc $(ECO_RESULTS)/6_0_eco_swaps.txt; \
-		$(call config_through,VIEWS); echo $(PATCH_ROUTE_MODE))
+		flow/patch_route.tcl $(ECO_RESULTS)/6_0_eco_swaps.txt; $(call config_through,VIEWS); echo $(PATCH_ROUTE_MODE))
 
-$(STAMPS)/patch_eco.done: $(STAMPS)/patch_eco.hash $(if $(wildcard $(RELEASE_RESULTS)/6_final.gds),,FORCE) \
+$(STAMPS)/patch_route.done: $(STAMPS)/patch_route.hash $(if $(wildcard $(PATCH_RESULTS)/5_2_route.odb),,FORCE) \
 		| $(STAMPS)/eco.done $(STAMPS)/patch_synth.done
 	@rm -f $@
 	@$(ORFS) FLOW_VARIANT=$(PATCH_VARIANT) $(PATCH_VT) vars > /dev/null
-	@$(ORFS) FLOW_VARIANT=$(RELEASE_VARIANT) $(PATCH_VT) vars > /dev/null
-	@mkdir -p $(PATCH_EDIT) $(PATCH_LOGS) $(PATCH_REPORTS) $(RELEASE_RESULTS) $(RELEASE_LOGS) \
-		$(FLOW_DIR)/reports/asap7/stettler/$(RELEASE_VARIANT)
+	@mkdir -p $(PATCH_EDIT) $(PATCH_LOGS) $(PATCH_REPORTS)
 	. $(PATCH_VARS) && ECO_START_ODB=$(PATCH_START) ECO_NETLIST=$(PATCH_EDIT)/start.v ECO_LOCATIONS=$(PATCH_EDIT)/start.loc \
 		openroad -no_init -no_splash -exit flow/patch_eco.tcl > $(PATCH_LOGS)/5_0_patch_netlist.log 2>&1
 	. $(PATCH_VARS) && python3 eco/cone_patch.py --database $(PATCH_EDIT)/start.v --patched $(PATCH_RESULTS)/1_2_yosys.v \
@@ -275,13 +273,25 @@ $(STAMPS)/patch_eco.done: $(STAMPS)/patch_eco.hash $(if $(wildcard $(RELEASE_RES
 		2>&1 | tee $(PATCH_LOGS)/5_0_patch_cones.log
 	$(call timed,. $(PATCH_VARS) && ECO_ROUTE_FROM=$(PATCH_GRT) ECO_ROUTE_MODE=$(PATCH_ROUTE_MODE) ECO_PATCH_DIR=$(PATCH_EDIT) \
 		ECO_SWAPS=$(ECO_RESULTS)/6_0_eco_swaps.txt ECO_RESULT_ODB=$(PATCH_RESULTS)/5_2_route.odb /usr/bin/time -v \
-		openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/patch_eco.tcl > $(PATCH_LOGS)/5_2_patch.log 2>&1,patch_route)
+		openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/patch_eco.tcl \
+		> $(PATCH_LOGS)/5_2_patch_$(PATCH_ROUTE_MODE).log 2>&1,patch_route)
 	@grep -h "^Route of\|^Cells\|^Nets\|^Wires\|^Detailed route\|^Antenna\|^Largest\|^Existing\|^Hold swaps\|Maximum resident\|Elapsed" \
-		$(PATCH_LOGS)/5_2_patch.log
+		$(PATCH_LOGS)/5_2_patch_$(PATCH_ROUTE_MODE).log
 	$(if $(filter rebuild,$(PATCH_ROUTE_MODE)),$(call route_totals,$(LOGS)/5_2_route.log) > $(PATCH_LOGS)/5_2_route_totals_flow.txt \
-		&& $(call route_totals,$(PATCH_LOGS)/5_2_patch.log) > $(PATCH_LOGS)/5_2_route_totals_rebuilt.txt \
+		&& $(call route_totals,$(PATCH_LOGS)/5_2_patch_rebuild.log) > $(PATCH_LOGS)/5_2_route_totals_rebuilt.txt \
 		&& test -s $(PATCH_LOGS)/5_2_route_totals_flow.txt && diff $(PATCH_LOGS)/5_2_route_totals_flow.txt \
 		$(PATCH_LOGS)/5_2_route_totals_rebuilt.txt && echo "Rebuilt route's totals equal the flow's")
+	@touch $@
+
+$(STAMPS)/patch_eco.hash: $(STAMPS)/patch_route.hash FORCE
+	$(call update_hash,cat $< flow/eco.tcl constraints/*.sdc; $(call config_through,VIEWS))
+
+$(STAMPS)/patch_eco.done: $(STAMPS)/patch_eco.hash $(STAMPS)/patch_route.done \
+		$(if $(wildcard $(RELEASE_RESULTS)/6_final.gds),,FORCE)
+	@rm -f $@
+	@$(ORFS) FLOW_VARIANT=$(PATCH_VARIANT) $(PATCH_VT) vars > /dev/null
+	@$(ORFS) FLOW_VARIANT=$(RELEASE_VARIANT) $(PATCH_VT) vars > /dev/null
+	@mkdir -p $(RELEASE_RESULTS) $(RELEASE_LOGS) $(FLOW_DIR)/reports/asap7/stettler/$(RELEASE_VARIANT)
 	cp $(RESULTS)/5_1_grt.sdc $(PATCH_RESULTS)/5_1_grt.sdc
 	$(call timed,$(ORFS) FLOW_VARIANT=$(PATCH_VARIANT) $(PATCH_VT) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill \
 		do-6_1_fill.sdc do-6_final.sdc do-6_report,patch_final_report)

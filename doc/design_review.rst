@@ -214,6 +214,9 @@ ran. The fault that it mends is listed first.
      - ``5_2_route.odb`` is the database before the hold ECO's eight RVT swaps. An ECO started there brings back run
        5's three FF hold misses (-4.0, -3.3 and -1.9 ps).
      - serious
-     - The ECO starts from release 1.1's database (the hold ECO's ``6_final.odb``) and removes its fillers in the
-       session.
-     - ``signoff run`` slack group, and the frozen group against release 1.1's database
+     - The ECO's edit starts from release 1.1's layout: run 7 from the hold ECO's ``6_final.odb`` with its fillers
+       removed, and run 8 from the flow's global route, which has release 1.1's placement and tree, with release
+       1.1's eight swaps applied in the session before anything else. Either way the hold ECO's swap runs again
+       after the route.
+     - ``signoff run`` slack group, and the frozen group against release 1.1's database (neither has run on an ECO
+       database yet); the stage's swap step, seen to fail on an unescaped name and then to apply all eight swaps

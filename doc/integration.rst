@@ -18,7 +18,7 @@ Release 1.1 keeps the power-up fault that the Stettler-SME interface describes i
 row index of 2047, results of the first frame after power-up can be wrong. Later frames, and frames after a later
 reset, are not affected, so an SoC can discard the first frame's results after power-up. That workaround follows
 from the interface's description and has no test of its own. Release 1.2 mends the fault by a functional ECO, which
-has no routed database yet and is not delivered (runs/, Functional ECO, run 7).
+has no routed database yet and is not delivered (runs/, Functional ECO, runs 7 and 8).
 
 Hand-off views
 --------------

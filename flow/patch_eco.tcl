@@ -39,6 +39,19 @@ proc flow_route_args {} {
   return $args
 }
 
+# Rows of a list file, without blank lines and comments
+proc read_list {path} {
+  set handle [open $path]
+  set rows {}
+  foreach line [split [read $handle] \n] {
+    if {[string trim $line] ne "" && ![string match "#*" $line]} {
+      lappend rows $line
+    }
+  }
+  close $handle
+  return $rows
+}
+
 # START
 # A router started on a routed database in a new session reads the wiring back with its own pin access, finds
 # hundreds of violations in wiring that sign-off passed, and stops with DRT-1231 (a pin without an access point) at
@@ -57,6 +70,34 @@ proc flow_route_args {} {
 # counts the nets whose wiring then differs from release 1.1's.
 read_db $::env(ECO_ROUTE_FROM)
 set block [ord::get_db_block]
+
+# RELEASE 1.1'S HOLD SWAPS
+# The hold ECO of release 1.1 swapped these cells to RVT on the routed database. The flavours share their
+# footprint and pin shapes, so the swap needs no wire. Each cell must still have the master that the list
+# names before its swap. The swaps come first: made after the route, with the global and detailed routers'
+# callbacks registered, the first swap stopped the session with "map::at" (runs/, Functional ECO, run 8).
+if {[[ord::get_db] findMaster BUFx2_ASAP7_75t_R] eq "NULL"} {
+  read_lef -library $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+}
+set swapped 0
+foreach line [read_list $::env(ECO_SWAPS)] {
+  lassign $line name old new
+  # The list has the timer's names; the database escapes the brackets of a bus bit in a flop's name
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
+    utl::error FLW 35 "Swap of $name from $old: the cell is missing or has another master."
+  }
+  set master [[ord::get_db] findMaster $new]
+  if {$master eq "NULL" || ![$inst swapMaster $master]} {
+    utl::error FLW 36 "Swap of $name to $new failed."
+  }
+  incr swapped
+}
+puts "Hold swaps of release 1.1 applied: $swapped"
+
 set route_args [flow_route_args]
 puts "Router arguments: $route_args"
 set route_mode $::env(ECO_ROUTE_MODE)
@@ -85,18 +126,6 @@ set patch_dir $::env(ECO_PATCH_DIR)
 set summary [open $patch_dir/summary.txt]
 puts [string trim [read $summary]]
 close $summary
-
-proc read_list {path} {
-  set handle [open $path]
-  set rows {}
-  foreach line [split [read $handle] \n] {
-    if {[string trim $line] ne "" && ![string match "#*" $line]} {
-      lappend rows $line
-    }
-  }
-  close $handle
-  return $rows
-}
 
 # The flow fills the rows only after the route, so the new cells find free sites
 
@@ -224,26 +253,5 @@ foreach name [read_list $patch_dir/nets_changed.txt] {
 puts "Nets whose pins changed: $changed"
 source [file join [file dirname [info script]] patch_route.tcl]
 
-# RELEASE 1.1'S HOLD SWAPS
-# The hold ECO of release 1.1 swapped these cells to RVT on the routed database. The flavours share their
-# footprint and pin shapes, so the swap needs no wire. Each cell must still have the master that the list
-# names before its swap.
-if {[[ord::get_db] findMaster BUFx2_ASAP7_75t_R] eq "NULL"} {
-  read_lef -library $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
-}
-set swapped 0
-foreach line [read_list $::env(ECO_SWAPS)] {
-  lassign $line name old new
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
-    utl::error FLW 35 "Swap of $name from $old: the cell is missing or has another master."
-  }
-  set master [[ord::get_db] findMaster $new]
-  if {$master eq "NULL" || ![$inst swapMaster $master]} {
-    utl::error FLW 36 "Swap of $name to $new failed."
-  }
-  incr swapped
-}
-puts "Hold swaps of release 1.1 applied: $swapped"
 
 write_db $::env(ECO_RESULT_ODB)

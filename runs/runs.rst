@@ -99,3 +99,14 @@ FF, before repair at placement and after it from the clock tree on. Area is the 
      - not reported by the incremental global route
      - 496 to 1,107 in the router's first pass
      - not read (10 cells added and 9 removed by the edit)
+   * - `Functional ECO, run 8 <function_eco_8.rst>`_
+     - 5bad679 (the fallback's first run; attempt 4 with the same rebuild mode before its commit), from the base run's
+       global route, RTL 907c798 with eco/rtl.patch
+     - attempt 4: route rebuilt, edit placed, crash in the global router; fallback: every signal net routed to 0
+       violations, then a stop at a hold swap before the database was written (not signed off)
+     - not timed (no routed ECO database)
+     - not timed
+     - not timed
+     - not reported by the incremental global route
+     - 0 router violations after the fallback's route, 0 antenna violations; sign-off drc not run on it
+     - not read

@@ -21,16 +21,21 @@ Release 1.2, a functional ECO that mends that miss, is under way and not signed 
 frame start drops every left-row read in flight) makes the patched copy pass the power-up test from all five of its
 states, the formal `power_up` task without the legal-limits assumption, the bench, coverage and mutants. CI runs the
 bench, the power-up test, the reset tests and that proof on the patched copy. The ECO stage (`make patch-eco`) copies
-the changed logic into release 1.1's routed database (10 cells added, 9 removed, no existing cell moved), but its
-incremental detailed route stopped with DRT-1231 in all three attempts (runs/, Functional ECO, run 7, commits ae065d1
-and 95a748a). Release 1.1 therefore stays the signed-off hand-off, and its views are the ones delivered.
+the changed logic into release 1.1's layout (10 cells added, 9 removed, no existing cell moved). Four attempts at an
+incremental detailed route failed: three stopped with DRT-1231 on release 1.1's routed database (runs/, Functional
+ECO, run 7), and one, which rebuilt the route in the edit session, crashed in the global router (run 8). The
+fallback, one detailed route of every signal net on release 1.1's placement and clock tree, converged to 0 violations
+and 0 antenna faults in 7,159 s at a peak of 33.9 GB on 8 threads (run 8, commit 5bad679), but that session stopped
+at a hold swap after the route and wrote no database. The stage now makes the swaps first. Its second fallback run
+had not finished at this commit, so there is still no ECO database, timing or sign-off run. Release 1.1 therefore
+stays the signed-off hand-off, and its views are the ones delivered.
 
 ## Targets and results
 
-Every layout and sign-off figure below is from run 6's sign-off run of commit f0d5b20 on the ECO database. Run 7 (make
-eco at commit 14246d9) rebuilt that database on another machine from the same commits and got the same routing (540,018
-um of wire, 832,278 vias) and the same eight hold swaps. Figures that rest on the typical-only SRAM models (macro
-timing, power, IR drop) are estimates.
+Every layout and sign-off figure below is from run 6's sign-off run of commit f0d5b20 on the ECO database, but for the
+DRC seeds of run 8 on the same GDS. Run 7 (make eco at commit 14246d9) rebuilt that database on another machine from
+the same commits and got the same routing (540,018 um of wire, 832,278 vias) and the same eight hold swaps. Figures
+that rest on the typical-only SRAM models (macro timing, power, IR drop) are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -43,7 +48,7 @@ timing, power, IR drop) are estimates.
 | Clock skew, insertion at each corner | reported | SS 70.3 ps, 360.5 to 430.8 ps; TT 54.7 ps, 263.4 to 318.2 ps; FF 48.0 ps, 208.9 to 256.9 ps (own report, routed) | Run 6, f0d5b20 |
 | SRAM clock lead | about 40 ps, hold met by buffers where short | mean 34.1 ps at SS over the ten macros, 17.0 ps least; 20.5 ps mean at FF, 7.7 ps least (own report); SRAM input hold met | Run 6, f0d5b20 |
 | Compare-select loop, worst reg-to-reg | report at each hand-off | +118.7 ps at SS, logic depth 13 (own report, routed) | Run 6, f0d5b20 |
-| Routing DRC and antennas | none | 0 (`signoff` drc on 107 of 532 windows, default seed), 0 router violations, 0 antenna faults | Run 6, f0d5b20 |
+| Routing DRC and antennas | none | 0 (`signoff` drc on 107 of 532 windows, default seed), 0 router violations, 0 antenna faults; `signoff` drc with 4 further seeds on the same GDS: 0 each, about 242 distinct windows in all (own estimate) | Run 6, f0d5b20; seeds: run 8 |
 | Routing layers | signals M1 to M7, M7 bands free, M8 and M9 power | 0 global-route overflow, M7 1.22% used; `signoff` routing passes | Run 6, f0d5b20 |
 | Static IR drop | <= 2% per rail | 1.09% VSS, 1.04% VDD | Run 6, f0d5b20 |
 | Power on the workload | reported | 72.59 mW at TT, 48.59 mW of it in the macros | Run 6, f0d5b20 |
@@ -90,13 +95,13 @@ Open, each with its row in `signoff/pending` where `signoff` judges it:
   a read in flight at the first frame start is taken into the first frame. The patched copy passes every state.
 - patch_eco (own): the functional ECO of release 1.2 has no routed database. On release 1.1's database the router
   flagged 496 to 1,107 violations in the kept wiring in its first pass and stopped with DRT-1231 (a pin without an
-  access point) at pins of untouched nets, with the changed nets' guides alone or with every net's, and after the
-  wires of the first two stopping nets were removed. Each attempt took 19 to 28 minutes and 34 GB on 8 threads. A
-  probe with no edit at all stopped at the same pins, so the cause is the router reading back a routed block in a new
-  session, not the patch. The
-  fallback, a reroute of every signal net on the frozen placement and tree, was not run, and the ECO configuration
-  (`signoff/stettler_patch.toml`) has had no sign-off run beyond its sources. The DRC sample on further seeds that
-  release 1.2 calls for is listed in runs/, Functional ECO, run 7.
+  access point) at pins of untouched nets, in three attempts of 19 to 28 minutes and 34 GB each on 8 threads; a probe
+  with no edit stopped at the same pins (runs/, Functional ECO, run 7). A fourth attempt rebuilt release 1.1's route
+  in the edit session, as the flow's antenna loop reroutes, and crashed in the global router's incremental update
+  after the edit (run 8). The fallback reroute of every signal net on the frozen placement and tree converged (0
+  violations, 7,159 s, 33.9 GB), but its session stopped at a hold swap before it wrote the database; the swaps now
+  come first, and the fallback's second run had no result at this commit. The ECO configuration
+  (`signoff/stettler_patch.toml`) has had no sign-off run beyond its sources.
 - The ECO stage mends hold only where a path has a cell to slow by a flavour swap. A miss that needs new cells and
   new wires has no working ECO: the rerouting stage tried before does not converge in detailed routing on this block
   (runs/, ECO stage). Detailed routing takes about 4 hours and peaks at 35 GB on 8 threads, so only one runs at a
@@ -148,8 +153,8 @@ stage: `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `fina
 `python3 scripts/report_model_arcs.py` prints the timing models' largest port arcs, as quoted in the integration notes.
 
 The functional ECO of release 1.2 has its own targets: `make eco-rtl` (the patched copy in `build/eco/rtl/`),
-`patch-synth`, `patch-eco` (edit, placement, incremental route, final report and hold repair on release 1.1's
-database), `signoff-patch`, `eco-tests` and `eco-formal`.
+`patch-synth`, `patch-eco` (edit, placement and route on release 1.1's layout, then fill, final report, hold repair
+and GDS, with a stamp each for the route and the stages after it), `signoff-patch`, `eco-tests` and `eco-formal`.
 
 ## Layout of the repository
 
