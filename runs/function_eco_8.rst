@@ -111,10 +111,10 @@ drc --seed N -j 7``, ``function_eco_8/drc_seeds_1_1.txt``):
      - pass
      - 764 s
 
-``scripts/drc_windows.py`` places each sampled window by the extents of its routing shapes. By that estimate the four
-seeds drew 242 distinct windows of the 532, and any two of them shared 38 to 47. The default seed's windows are not in the count, since no
-folder of a default-seed drc run with its window files was at hand. The script fails on a folder without window
-files, as seen once.
+``scripts/drc_windows.py`` places each sampled window by the extents of its routing shapes. By that estimate the
+four seeds drew 242 distinct windows of the 532, and any two of them shared 38 to 47. The default seed's windows are
+not in the count, since no folder of a default-seed drc run with its window files was at hand. The script fails on a
+folder without window files, as seen once.
 
 Release 1.1's configuration, run again
 --------------------------------------
@@ -143,10 +143,10 @@ Not done
 --------
 
 - The fallback's second run, with the stage as committed with this record (the swaps first, two stamps), had applied
-  all eight swaps and the edit and was routing when this record was written. So there is still no ECO database, no extraction of it, no hold repair
-  or timing after the patch, no compare-select report, no frozen figures (cells, nets rerouted) and no sign-off run
-  of the ECO configuration. Release 1.1 (f0d5b20) stays the signed-off hand-off, and its views are the ones
-  delivered.
+  all eight swaps and the edit and was routing when this record was written. So there is still no ECO database, no
+  extraction of it, no hold repair or timing after the patch, no compare-select report, no frozen figures (cells,
+  nets rerouted) and no sign-off run of the ECO configuration. Release 1.1 (f0d5b20) stays the signed-off hand-off,
+  and its views are the ones delivered.
 - The sign-off ``equiv`` and ``rtl`` groups have not checked the cone copy, which rests on signatures so far.
 - The DRC seeds ran on release 1.1's GDS, since release 1.2 has none.
 - The whole run of release 1.1's configuration was ended for memory before its verdict (above).
