@@ -73,7 +73,24 @@ $(STAMPS)/final.hash: $(STAMPS)/route.hash FORCE
 $(STAMPS)/eco.hash: $(STAMPS)/final.hash FORCE
 	$(call update_hash,cat $< flow/eco.tcl constraints/*.sdc; $(call config_through,VIEWS))
 
-$(STAMPS)/views.hash: $(STAMPS)/eco.hash FORCE
+# The hand-off: release 1.1, the hold ECO's database, until release 1.2's functional ECO is signed off. With
+# HANDOFF_RELEASE = 1.2 the views come from the functional ECO's database, and make signoff runs both configurations.
+HANDOFF_RELEASE = 1.1
+ifeq ($(HANDOFF_RELEASE),1.2)
+HANDOFF_STAMP = patch_eco
+HANDOFF_RESULTS = $(RELEASE_RESULTS)
+HANDOFF_VARS = $(RELEASE_VARS)
+HANDOFF_VARIANT = FLOW_VARIANT=$(RELEASE_VARIANT) $(PATCH_VT)
+else ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF_STAMP = eco
+HANDOFF_RESULTS = $(ECO_RESULTS)
+HANDOFF_VARS = $(ECO_VARS)
+HANDOFF_VARIANT = FLOW_VARIANT=eco
+else
+$(error HANDOFF_RELEASE must be 1.1 or 1.2)
+endif
+
+$(STAMPS)/views.hash: $(STAMPS)/$(HANDOFF_STAMP).hash FORCE
 	$(call update_hash,cat $< flow/views.tcl constraints/*.sdc $(DESIGN_CONFIG))
 
 # STAGES
@@ -170,9 +187,6 @@ eco_checks = pids=; for check in $(ECO_CHECKS); do \
 	( $(call eco_session,check,$${check%:*},$${check#*:},2) ) & pids="$$pids $$!"; done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	{ grep -h "ECO CHECK PASS\|FLW-" $(ECO_LOGS)/6_0_eco_check_*.log || true; }; test $$status -eq 0
-# Release 1.1 stays the hand-off until the functional ECO (below) is routed and signed off
-HANDOFF_RESULTS = $(ECO_RESULTS)
-HANDOFF_VARS = $(ECO_VARS)
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(if $(wildcard $(ECO_RESULTS)/6_final.gds),,FORCE) | $(STAMPS)/final.done
 	@rm -f $@
@@ -311,10 +325,10 @@ VIEWS = build/views
 view_session = . $(HANDOFF_VARS) && VIEW=$(1) VIEW_CORNER=$(2) VIEW_MODE=$(3) VIEWS_DIR=$(VIEWS) ODB=$(HANDOFF_RESULTS)/6_final.odb \
 	openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/views.tcl 2>&1 | tee $(VIEWS)/$(1)_$(2)_$(3).log
 
-$(STAMPS)/views.done: $(STAMPS)/views.hash $(if $(wildcard $(VIEWS)/stettler.lef),,FORCE) | $(STAMPS)/eco.done
+$(STAMPS)/views.done: $(STAMPS)/views.hash $(if $(wildcard $(VIEWS)/stettler.lef),,FORCE) | $(STAMPS)/$(HANDOFF_STAMP).done
 	@rm -f $@
 	@mkdir -p $(VIEWS)
-	@$(ORFS) FLOW_VARIANT=eco vars > /dev/null
+	@$(ORFS) $(HANDOFF_VARIANT) vars > /dev/null
 	$(call view_session,timing,slow,func)
 	$(call view_session,timing,fast,func)
 	$(call view_session,constraints,slow,func)
@@ -324,7 +338,7 @@ $(STAMPS)/views.done: $(STAMPS)/views.hash $(if $(wildcard $(VIEWS)/stettler.lef
 	@touch $@
 
 views: $(STAMPS)/views.done
-	@$(ORFS) FLOW_VARIANT=eco vars > /dev/null
+	@$(ORFS) $(HANDOFF_VARIANT) vars > /dev/null
 	. $(HANDOFF_VARS) && VIEWS_DIR=$(VIEWS) ODB=$(HANDOFF_RESULTS)/6_final.odb \
 		openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_views.tcl 2>&1 | tee $(VIEWS)/check_views.log
 
@@ -334,11 +348,13 @@ views: $(STAMPS)/views.done
 # runs/signoff.csv after a change that moves the main figures.
 -include flow/own_checks.mk
 
-signoff: eco views
+signoff: eco views $(if $(filter 1.2,$(HANDOFF_RELEASE)),patch-eco)
 	@mkdir -p build/signoff
 	@failed=0; \
 	signoff run signoff/stettler.toml -D flow=$(FLOW_DIR) --out build/signoff/stettler -j $(NUM_CORES) $(SIGNOFF_ARGS) \
 		|| failed=1; \
+	$(if $(filter 1.2,$(HANDOFF_RELEASE)),signoff run signoff/stettler_patch.toml -D flow=$(FLOW_DIR) \
+		--out build/signoff/stettler-patch -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed=1;) \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
 	exit $$failed
 

@@ -155,6 +155,8 @@ stage: `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `fina
 The functional ECO of release 1.2 has its own targets: `make eco-rtl` (the patched copy in `build/eco/rtl/`),
 `patch-synth`, `patch-eco` (edit, placement and route on release 1.1's layout, then fill, final report, hold repair
 and GDS, with a stamp each for the route and the stages after it), `signoff-patch`, `eco-tests` and `eco-formal`.
+`HANDOFF_RELEASE=1.2` on make's command line takes the views from the ECO's database and makes `make signoff` run
+both configurations; the default, 1.1, keeps release 1.1's database as the hand-off.
 
 ## Layout of the repository
 
