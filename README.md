@@ -27,7 +27,7 @@ ECO, run 7), and one, which rebuilt the route in the edit session, crashed in th
 fallback, one detailed route of every signal net on release 1.1's placement and clock tree, converged to 0 violations
 and 0 antenna faults in 7,159 s at a peak of 33.9 GB on 8 threads (run 8, commit 5bad679), but that session stopped
 at a hold swap after the route and wrote no database. The stage now makes the swaps first. Its second fallback run
-had not finished at this commit, so there is still no ECO database, timing or sign-off run. Release 1.1 therefore
+was ended by the kernel for memory during the route, so there is still no ECO database, timing or sign-off run. Release 1.1 therefore
 stays the signed-off hand-off, and its views are the ones delivered.
 
 ## Targets and results
@@ -100,7 +100,7 @@ Open, each with its row in `signoff/pending` where `signoff` judges it:
   in the edit session, as the flow's antenna loop reroutes, and crashed in the global router's incremental update
   after the edit (run 8). The fallback reroute of every signal net on the frozen placement and tree converged (0
   violations, 7,159 s, 33.9 GB), but its session stopped at a hold swap before it wrote the database; the swaps now
-  come first, and the fallback's second run had no result at this commit. The ECO configuration
+  come first, and the fallback's second run was ended for memory during the route. The ECO configuration
   (`signoff/stettler_patch.toml`) has had no sign-off run beyond its sources.
 - The ECO stage mends hold only where a path has a cell to slow by a flavour swap. A miss that needs new cells and
   new wires has no working ECO: the rerouting stage tried before does not converge in detailed routing on this block
