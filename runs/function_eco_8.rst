@@ -142,15 +142,15 @@ patch.
 Not done
 --------
 
-- The fallback's second run, with the stage as committed with this record (the swaps first, two stamps), applied all
-  eight swaps and the edit, and the kernel ended it for memory (signal 9) after 37 min 54 s of the session at 30.7
-  GB resident, at 90% of the router's first pass with 14,940 violations, as in the first run at that point. Beside
-  it ran a CI run and a whole sign-off run of release 1.1's configuration, which a dry run of make signoff had
-  started: make runs a recipe line that calls ``$(MAKE)`` even under ``-n``, and that recipe's line also holds the
-  ``signoff run`` command. The sign-off run's result was lost when a second such dry run emptied its folder, and the
-  CI run was repeated. So there is still no ECO database, no extraction of it, no hold repair or timing after the
-  patch, no compare-select report, no frozen figures (cells, nets rerouted) and no sign-off run of the ECO
-  configuration. Release 1.1 (f0d5b20) stays the signed-off hand-off, and its views are the ones delivered.
+- The fallback's second run, with the stage of commit ec4b24c (the swaps first, two stamps), applied all eight swaps
+  and the edit, and the kernel ended it for memory (signal 9) after 37 min 54 s of the session at 30.7 GB resident,
+  at 90% of the router's first pass with 14,940 violations, as in the first run at that point. Beside it ran a CI
+  run and a whole sign-off run of release 1.1's configuration, which a dry run of make signoff had started: make
+  runs a recipe line that calls ``$(MAKE)`` even under ``-n``, and that recipe's line also holds the ``signoff run``
+  command. The sign-off run's result was lost when a second such dry run emptied its folder, and the CI run was
+  repeated. So there is still no ECO database, no extraction of it, no hold repair or timing after the patch, no
+  compare-select report, no frozen figures (cells, nets rerouted) and no sign-off run of the ECO configuration.
+  Release 1.1 (f0d5b20) stays the signed-off hand-off, and its views are the ones delivered.
 - The sign-off ``equiv`` and ``rtl`` groups have not checked the cone copy, which rests on signatures so far.
 - The DRC seeds ran on release 1.1's GDS, since release 1.2 has none.
 - The whole run of release 1.1's configuration was ended for memory before its verdict (above).

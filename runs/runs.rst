@@ -100,10 +100,11 @@ FF, before repair at placement and after it from the clock tree on. Area is the 
      - 496 to 1,107 in the router's first pass
      - not read (10 cells added and 9 removed by the edit)
    * - `Functional ECO, run 8 <function_eco_8.rst>`_
-     - 5bad679 (the fallback's first run; attempt 4 with the same rebuild mode before its commit), from the base run's
-       global route, RTL 907c798 with eco/rtl.patch
+     - 5bad679 (the fallback's first run; attempt 4 with the same rebuild mode before its commit) and ec4b24c (its
+       second run), from the base run's global route, RTL 907c798 with eco/rtl.patch
      - attempt 4: route rebuilt, edit placed, crash in the global router; fallback: every signal net routed to 0
-       violations, then a stop at a hold swap before the database was written (not signed off)
+       violations, then a stop at a hold swap before the database was written; second run ended for memory during
+       the route (not signed off)
      - not timed (no routed ECO database)
      - not timed
      - not timed
