@@ -61,7 +61,9 @@ module power_up_tb;
         expected_grant = 2'b10;
       end
 
-      // Every frame limit and progress counter at its maximum, so the row-above prefetch reads plane macro 0 too
+      // Every frame limit and progress counter at its maximum, so the row-above prefetch reads plane macro 0 too. The
+      // plane word starts one short of it, since a plane write at the first edge, before the reset, moves it on, and
+      // from the last word it would take the plane row to 0.
       "all_high": begin
         for (int j = 0; j < 5; j++) begin
           bench.dut.u_left_window.g_pass[0].row_slot[j] = 3'(j);
@@ -73,7 +75,7 @@ module power_up_tb;
         bench.dut.u_config.frame_height = 11'h7FF;
         bench.dut.u_config.width_words = 7'h7F;
         bench.dut.u_plane_writer.plane_row = 11'h7FF;
-        bench.dut.u_plane_writer.plane_word = 8'hFF;
+        bench.dut.u_plane_writer.plane_word = 8'hFE;
         bench.dut.u_candidate_select.g_above[0].word_low = 10'd0;
         bench.dut.u_candidate_select.g_above[1].word_low = 10'd0;
         expected_issue = 2'b11;
@@ -102,6 +104,26 @@ module power_up_tb;
       if ((issued & expected_issue) != expected_issue || (granted & expected_grant) != expected_grant)
         bench.fail($sformatf("power-up state %s: reads issued %b and granted %b at the frame start, not %b and %b",
                              state, issued, granted, expected_issue, expected_grant));
+    end
+  end
+
+  // PLANE READS ACROSS THE FRAME START
+  // The row-above prefetch reads a plane macro with three cycles from grant to return. In all_high a read is granted in
+  // one of the three cycles up to the frame start, and its return, if it arrives, belongs to no read of the frame.
+  logic       plane_frame_seen = 1'b0;
+  logic [2:0] plane_pre_grant = 3'b000;  // bit k: a plane read granted k + 1 cycles ago, at or before the frame start
+
+  always @(negedge bench.clk) begin
+    if (plane_frame_seen && (|bench.dut.above_return) && plane_pre_grant[2])
+      bench.fail($sformatf("power-up state %s: a plane read granted before the first frame start returned after it",
+                           state));
+    if (bench.dut.u_config.frame_start && !plane_frame_seen) begin
+      plane_frame_seen = 1'b1;
+      if (state == "all_high" && !((|bench.dut.above_grant) || (|plane_pre_grant[1:0])))
+        bench.fail("power-up state all_high: no plane read granted in the three cycles up to the frame start");
+      plane_pre_grant = {plane_pre_grant[1:0], |bench.dut.above_grant};
+    end else begin
+      plane_pre_grant = {plane_pre_grant[1:0], !plane_frame_seen && (|bench.dut.above_grant)};
     end
   end
 
