@@ -75,17 +75,20 @@ $(STAMPS)/eco.hash: $(STAMPS)/final.hash FORCE
 
 # The hand-off: release 1.1, the hold ECO's database, until release 1.2's functional ECO is signed off. With
 # HANDOFF_RELEASE = 1.2 the views come from the functional ECO's database, and make signoff runs both configurations.
+# HANDOFF_RTL is the RTL of the hand-off database, on which the own checks run the power-up test.
 HANDOFF_RELEASE = 1.1
 ifeq ($(HANDOFF_RELEASE),1.2)
 HANDOFF_STAMP = patch_eco
 HANDOFF_RESULTS = $(RELEASE_RESULTS)
 HANDOFF_VARS = $(RELEASE_VARS)
 HANDOFF_VARIANT = FLOW_VARIANT=$(RELEASE_VARIANT) $(PATCH_VT)
+HANDOFF_RTL = $(PATCH_RTL)
 else ifeq ($(HANDOFF_RELEASE),1.1)
 HANDOFF_STAMP = eco
 HANDOFF_RESULTS = $(ECO_RESULTS)
 HANDOFF_VARS = $(ECO_VARS)
 HANDOFF_VARIANT = FLOW_VARIANT=eco
+HANDOFF_RTL = rtl
 else
 $(error HANDOFF_RELEASE must be 1.1 or 1.2)
 endif

@@ -7,6 +7,8 @@ OWN_RESULTS = $(or $(HANDOFF_RESULTS),$(RESULTS))
 OWN_ODB ?= $(OWN_RESULTS)/6_final.odb
 OWN_SYNTH_ODB ?= $(RESULTS)/1_synth.odb
 OWN_SPEF ?= $(wildcard $(OWN_RESULTS)/6_final.spef)
+# The RTL of the hand-off database: the frozen RTL, or for release 1.2 the patched copy
+OWN_RTL = $(or $(HANDOFF_RTL),rtl)
 OWN_THREADS ?= 3
 OWN_SUMMARY = $(OWN_DIR)/summary.txt
 comma := ,
@@ -29,12 +31,13 @@ CLOCK_SECTIONS = "CLOCK TREE" "LATENCY AT REGISTER CLOCK PINS" "MACRO CLOCK PINS
 clock_report = MODE=$(1) CORNER=$(2) $(own_openroad) scripts/report_clock.tcl
 
 .PHONY: own-checks
-own-checks:
+own-checks: eco-rtl
 	@mkdir -p $(OWN_DIR)
 	@rm -f $(OWN_SUMMARY)
 	$(call own_check,database,test -f $(OWN_ODB) && test -f $(OWN_SYNTH_ODB) && ls -l $(OWN_ODB) $(OWN_SYNTH_ODB),stettler)
 	$(call own_check,scan_shift,THREADS=$(OWN_THREADS) scripts/scan_shift.sh $(OWN_ODB) $(OWN_DIR)/scan,"SCAN PASS")
 	$(call own_check,reset_x,scripts/reset_x.sh rtl $(OWN_DIR)/reset,"RESET PASS: rtl")
+	$(call own_check,power_up,tests/reset/power_up.sh $(OWN_DIR)/power-up $(OWN_RTL),"POWER-UP PASS: $(OWN_RTL)")
 	$(call own_check,reset_x_patch,scripts/reset_x.sh build/eco/rtl $(OWN_DIR)/reset-patch,"RESET PASS: build/eco/rtl")
 	$(call own_check,clock_func_SS,$(call clock_report,func,SS),$(CLOCK_SECTIONS))
 	$(call own_check,clock_func_TT,$(call clock_report,func,TT),$(CLOCK_SECTIONS))
