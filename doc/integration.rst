@@ -273,7 +273,8 @@ The ten fakeram macros have timing and power views at the typical corner only, a
 at SS and FF with 10% derates instead of 5%. Every figure that depends on them is an estimate:
 
 - the block's internal setup and hold through the macros (the read at cycle 3 and the macro inputs' 50 ps hold),
-- the SRAM clock taps, planned to lead their driving registers by 40 ps (36.7 ps on average at SS, two macros short),
+- the SRAM clock taps, planned to lead their driving registers by 40 ps. Run 6's clock report gives a lead of 17.0 to
+  44.1 ps at SS, mean 34.1 ps, with six of the ten macros under 40 ps (17.0, 18.3, 22.9, 35.5, 36.8 and 38.7 ps),
 - the power and the static IR drop, whose macro share comes from the macros' Liberty and the specification's figures.
 
 The port arcs of the models do not depend on the macros, because no port path reaches one.

@@ -10,7 +10,7 @@ reset.
 
 A beat is transferred at a rising edge of ``clk`` at which both ``tvalid`` and ``tready`` are high. The block acts
 only on transferred beats, so it does not rely on a source holding ``tvalid``. On ``m_disp`` the block holds
-``tvalid`` and the beat unchanged until the beat is transferred, except in a reset. Every ``tready`` and every output
+``tvalid`` and the beat unchanged until the beat is transferred, except after edge 2 of a reset. Every ``tready`` and every output
 comes from a register at the port, ANDed at most with a reset leaf, and no ``tready`` depends on another port in the
 same cycle.
 
@@ -237,7 +237,8 @@ In a frame
   ``tready`` stays low until the frame ends.
 - ``m_disp``. Exactly W H results are sent in raster order, with ``tuser`` high on pixel (0, 0) and ``tlast`` high on
   every pixel with x = W - 1.
-- The frame ends when its last result is transferred, and the block returns to waiting for a configuration.
+- The frame ends when its last result is transferred, and one edge later the block returns to waiting for a
+  configuration.
 
 Within a frame, any input's ``tready`` may be low in any cycle, because the block holds a stream back until it has room
 for its data. Sources may leave gaps of any length, and ``m_disp_tready`` may be low in any cycle.
@@ -359,7 +360,8 @@ first edge at which it is high again.
      - The first edge at which a transfer can complete. A transfer at this edge is accepted correctly.
 
 ``rst_n`` must be low for at least 4 consecutive rising edges, and exactly 4 must work. A shorter pulse is not
-supported.
+supported. A new reset may start at any edge after R1, and its edges are counted afresh, so the block is out of reset
+from R2 until the new reset's edge 2.
 
 The reset must work from any start state, including power-up. The testbench applies exactly 4 edges at power-up and at
 every reset in traffic. Its sign-off runs on the RTL start from all zeros, so they are not from a random state, and
@@ -396,9 +398,12 @@ Release 1.2 adds the rule as a functional ECO.
    * - ``m_disp_tvalid``
      - low
      - low until the first result of the next frame
-   * - ``m_disp_tdata``, ``tuser``, ``tlast``
+   * - ``m_disp_tdata``
      - undefined, with ``tvalid`` low
      - undefined while ``tvalid`` is low
+   * - ``m_disp_tuser``, ``m_disp_tlast``
+     - low
+     - low
    * - ``evt_issue_last``, ``evt_winner``
      - low
      - low until the next frame's pixels are issued
@@ -427,7 +432,7 @@ Notation
 All arithmetic is on integers without overflow. For a frame of W x H pixels, x runs from 0 to W - 1 and y from 0 to
 H - 1. ``L[y][x]`` and ``R[y][x]`` are the 8-bit left and right pixels from the luma streams, ``P[y][x]`` is the
 previous-frame plane for pixel (x, y) from the plane stream, and dx, dy and the seed come from the frame's
-configuration beat. h = (``WINDOW_WIDTH`` - 1)/2, and ``WINDOW_WIDTH`` is 5 unless stated.
+configuration beat. h = (``WINDOW_WIDTH`` - 1)/2, and ``WINDOW_WIDTH`` is 3 in this design (odd, 3 to 7 as a build parameter).
 
 ::
 

@@ -133,8 +133,11 @@ row takes 8 x 64 + 4 = 516 cycles against 576 at the limit, so the release may t
 limit is at risk. We expect about 8.1 cycles per pixel there.
 
 Because frames do not overlap, each frame starts with a fill and ends with a drain. Row 0 can start once rows 0 and 1
-and the first word of row 2 of ``s_right`` have arrived, W/4 + 4 beats, and the last result leaves about 15 cycles after
-the last issue. At W = 1024 that is about 300 cycles a frame, under 0.01% of the frame.
+and the first word of row 2 of ``s_right`` have arrived, W/4 + 4 beats. With no pixel issued, ``s_right`` is taken at
+about 2 beats in 9 cycles, because the writer holds one word until its write bubble reaches the macro, so at W = 1024
+the first pixel is issued about 1,170 cycles after the configuration beat and the last result leaves about 22 cycles
+after the last issue, under 0.02% of the frame. A bench run of a 1024 x 8 frame with every stream offered in every
+cycle gave 1,172 and 22 cycles (runs/, Functional ECO, run 9).
 
 The frame rate follows from these figures.
 
