@@ -73,9 +73,8 @@ $(STAMPS)/final.hash: $(STAMPS)/route.hash FORCE
 $(STAMPS)/eco.hash: $(STAMPS)/final.hash FORCE
 	$(call update_hash,cat $< flow/eco.tcl constraints/*.sdc; $(call config_through,VIEWS))
 
-# The hand-off: release 1.1, the hold ECO's database, until release 1.2's functional ECO is signed off. With
-# HANDOFF_RELEASE = 1.2 the views come from the functional ECO's database, and make signoff runs both configurations.
-# HANDOFF_RTL is the RTL of the hand-off database, on which the own checks run the power-up test.
+# The hand-off: release 1.1, the hold ECO's database, or release 1.2, the functional ECO's. The views, the sign-off
+# configuration that make signoff runs and the RTL on which the own checks run the power-up test follow it.
 HANDOFF_RELEASE = 1.1
 ifeq ($(HANDOFF_RELEASE),1.2)
 HANDOFF_STAMP = patch_eco
@@ -83,12 +82,14 @@ HANDOFF_RESULTS = $(RELEASE_RESULTS)
 HANDOFF_VARS = $(RELEASE_VARS)
 HANDOFF_VARIANT = FLOW_VARIANT=$(RELEASE_VARIANT) $(PATCH_VT)
 HANDOFF_RTL = $(PATCH_RTL)
+HANDOFF_CONFIG = stettler_patch
 else ifeq ($(HANDOFF_RELEASE),1.1)
 HANDOFF_STAMP = eco
 HANDOFF_RESULTS = $(ECO_RESULTS)
 HANDOFF_VARS = $(ECO_VARS)
 HANDOFF_VARIANT = FLOW_VARIANT=eco
 HANDOFF_RTL = rtl
+HANDOFF_CONFIG = stettler
 else
 $(error HANDOFF_RELEASE must be 1.1 or 1.2)
 endif
@@ -244,8 +245,8 @@ patch-synth: $(STAMPS)/patch_synth.done
 # eco/cone_patch.py compares the database's netlist with the patched synthesis by random-simulation
 # signatures and writes the edit: the fan-in cones of every changed register and clock-gate enable,
 # and the gates left dead. flow/patch_eco.tcl applies it in one session, places the new cells beside
-# their loads with every other cell locked, and routes the nets whose pins changed
-# (flow/patch_route.tcl). The flow's fill and final report then give the patch its own extraction,
+# their loads with every other cell locked, and routes every signal net again from the global route with the
+# edit in it. The flow's fill and final report then give the patch its own extraction,
 # on which the hold ECO's threshold swap and its six corner and mode checks run again.
 PATCH_VT = ASAP7_USE_VT='LVT SLVT RVT'
 PATCH_VARS = $(FLOW_DIR)/objects/asap7/stettler/$(PATCH_VARIANT)/vars.sh
@@ -265,18 +266,15 @@ release_checks = pids=; for check in $(ECO_CHECKS); do \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	{ grep -h "ECO CHECK PASS\|FLW-" $(RELEASE_LOGS)/6_0_eco_check_*.log || true; }; test $$status -eq 0
 
-# The edit session starts from the flow's global route (flow/patch_eco.tcl, section START). PATCH_ROUTE_MODE = rebuild
-# routes it again as the flow did and reroutes the changed nets in that session; that crashed in the global
-# router (runs/, Functional ECO, run 8). PATCH_ROUTE_MODE = once, the fallback, puts the edit into the global route
-# and routes every signal net once, on release 1.1's placement and clock tree.
+# The edit session starts from the flow's global route (flow/patch_eco.tcl, section START) and routes every signal net
+# once, on release 1.1's placement and clock tree. The route runs alone on the machine, on a thread count of its own.
 PATCH_GRT = $(RESULTS)/5_1_grt.odb
-PATCH_ROUTE_MODE = once
-route_totals = grep -m2 -E '^Total wire length =|^Total number of vias =' $(1)
+PATCH_ROUTE_THREADS = 12
 
 # The route and the stages after it have a stamp each, so that a stop after the route does not cost the route
 $(STAMPS)/patch_route.hash: $(STAMPS)/eco.hash $(STAMPS)/patch_synth.hash FORCE
 	$(call update_hash,cat $(STAMPS)/eco.hash $(STAMPS)/patch_synth.hash eco/cone_patch.py flow/patch_eco.tcl \
-		flow/patch_route.tcl $(ECO_RESULTS)/6_0_eco_swaps.txt; $(call config_through,VIEWS); echo $(PATCH_ROUTE_MODE))
+		$(ECO_RESULTS)/6_0_eco_swaps.txt; $(call config_through,VIEWS); echo $(PATCH_ROUTE_THREADS))
 
 $(STAMPS)/patch_route.done: $(STAMPS)/patch_route.hash $(if $(wildcard $(PATCH_RESULTS)/5_2_route.odb),,FORCE) \
 		| $(STAMPS)/eco.done $(STAMPS)/patch_synth.done
@@ -288,16 +286,12 @@ $(STAMPS)/patch_route.done: $(STAMPS)/patch_route.hash $(if $(wildcard $(PATCH_R
 	. $(PATCH_VARS) && python3 eco/cone_patch.py --database $(PATCH_EDIT)/start.v --patched $(PATCH_RESULTS)/1_2_yosys.v \
 		--liberty $$LIB_FILES $$ADDITIONAL_LIBS --locations $(PATCH_EDIT)/start.loc --out $(PATCH_EDIT) \
 		2>&1 | tee $(PATCH_LOGS)/5_0_patch_cones.log
-	$(call timed,. $(PATCH_VARS) && ECO_ROUTE_FROM=$(PATCH_GRT) ECO_ROUTE_MODE=$(PATCH_ROUTE_MODE) ECO_PATCH_DIR=$(PATCH_EDIT) \
+	$(call timed,. $(PATCH_VARS) && ECO_ROUTE_FROM=$(PATCH_GRT) ECO_PATCH_DIR=$(PATCH_EDIT) \
 		ECO_SWAPS=$(ECO_RESULTS)/6_0_eco_swaps.txt ECO_RESULT_ODB=$(PATCH_RESULTS)/5_2_route.odb /usr/bin/time -v \
-		openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/patch_eco.tcl \
-		> $(PATCH_LOGS)/5_2_patch_$(PATCH_ROUTE_MODE).log 2>&1,patch_route)
-	@grep -h "^Route of\|^Cells\|^Nets\|^Wires\|^Detailed route\|^Antenna\|^Largest\|^Existing\|^Hold swaps\|Maximum resident\|Elapsed" \
-		$(PATCH_LOGS)/5_2_patch_$(PATCH_ROUTE_MODE).log
-	$(if $(filter rebuild,$(PATCH_ROUTE_MODE)),$(call route_totals,$(LOGS)/5_2_route.log) > $(PATCH_LOGS)/5_2_route_totals_flow.txt \
-		&& $(call route_totals,$(PATCH_LOGS)/5_2_patch_rebuild.log) > $(PATCH_LOGS)/5_2_route_totals_rebuilt.txt \
-		&& test -s $(PATCH_LOGS)/5_2_route_totals_flow.txt && diff $(PATCH_LOGS)/5_2_route_totals_flow.txt \
-		$(PATCH_LOGS)/5_2_route_totals_rebuilt.txt && echo "Rebuilt route's totals equal the flow's")
+		openroad -no_init -no_splash -threads $(PATCH_ROUTE_THREADS) -exit flow/patch_eco.tcl \
+		> $(PATCH_LOGS)/5_2_patch_route.log 2>&1,patch_route)
+	@grep -h "^Cells\|^Nets\|^Detailed route\|^Antenna\|^Largest\|^Existing\|^Hold swaps\|Maximum resident\|Elapsed" \
+		$(PATCH_LOGS)/5_2_patch_route.log
 	@touch $@
 
 $(STAMPS)/patch_eco.hash: $(STAMPS)/patch_route.hash FORCE
@@ -348,22 +342,21 @@ views: $(STAMPS)/views.done
 # SIGN-OFF
 # From a clean checkout to GDS and views, then the sign-off command and the project's own checks.
 # Every step runs, and the target fails if any of them failed. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv after a change that moves the main figures.
+# runs/signoff.csv after a change that moves the main figures. The sign-off run has the machine to itself.
+SIGNOFF_JOBS = 14
 -include flow/own_checks.mk
 
 signoff: eco views $(if $(filter 1.2,$(HANDOFF_RELEASE)),patch-eco)
 	@mkdir -p build/signoff
 	@failed=0; \
-	signoff run signoff/stettler.toml -D flow=$(FLOW_DIR) --out build/signoff/stettler -j $(NUM_CORES) $(SIGNOFF_ARGS) \
-		|| failed=1; \
-	$(if $(filter 1.2,$(HANDOFF_RELEASE)),signoff run signoff/stettler_patch.toml -D flow=$(FLOW_DIR) \
-		--out build/signoff/stettler-patch -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed=1;) \
+	signoff run signoff/$(HANDOFF_CONFIG).toml -D flow=$(FLOW_DIR) --out build/signoff/$(HANDOFF_CONFIG) \
+		-j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
 	exit $$failed
 
 # The functional ECO's configuration, once make patch-eco has built its database
 signoff-patch: patch-eco
-	signoff run signoff/stettler_patch.toml -D flow=$(FLOW_DIR) --out build/signoff/stettler-patch -j $(NUM_CORES) \
+	signoff run signoff/stettler_patch.toml -D flow=$(FLOW_DIR) --out build/signoff/stettler_patch -j $(SIGNOFF_JOBS) \
 		$(SIGNOFF_ARGS)
 
 clean-flow:

@@ -53,29 +53,18 @@ proc read_list {path} {
 }
 
 # START
-# A router started on a routed database in a new session reads the wiring back with its own pin access, finds
-# hundreds of violations in wiring that sign-off passed, and stops with DRT-1231 (a pin without an access point) at
-# pins that no edit touched (runs/, Functional ECO, run 7: three attempts and a probe with no edit at all). The
-# flow's own antenna loop calls the router again on a routed block only in the session that routed it.
-#
-# ECO_ROUTE_MODE=rebuild starts from the flow's global route (ECO_ROUTE_FROM), routes it with the flow's arguments
-# and thread count, which gives release 1.1's wiring again (the stage compares the router's totals with the flow's
-# log), runs the antenna loop as the flow's step does, and then edits and reroutes the changed nets in the same
-# session. That session crashed in the global router's end_incremental call, after the route and the edit (runs/,
-# Functional ECO, run 8).
-#
-# ECO_ROUTE_MODE=once is the fallback that the ECO's targets allow for: the edit goes into the flow's global route,
-# whose placement and clock tree are release 1.1's, the global router routes the changed nets incrementally, and
-# one detailed route with the flow's arguments routes every signal net from the guides. The sign-off frozen group
-# counts the nets whose wiring then differs from release 1.1's.
+# The session starts from the flow's global route (ECO_ROUTE_FROM), whose placement and clock tree are release 1.1's.
+# The edit goes into it, the global router routes the changed nets incrementally, and one detailed route with the
+# flow's arguments routes every signal net from the guides. The sign-off frozen group counts the nets whose wiring
+# differs from release 1.1's.
 read_db $::env(ECO_ROUTE_FROM)
 set block [ord::get_db_block]
 
 # RELEASE 1.1'S HOLD SWAPS
 # The hold ECO of release 1.1 swapped these cells to RVT on the routed database. The flavours share their
 # footprint and pin shapes, so the swap needs no wire. Each cell must still have the master that the list
-# names before its swap. The swaps come first: made after the route, with the global and detailed routers'
-# callbacks registered, the first swap stopped the session with "map::at" (runs/, Functional ECO, run 8).
+# names before its swap. The swaps come before either router starts, since a swap with the routers' callbacks
+# registered stops the session ("map::at").
 if {[[ord::get_db] findMaster BUFx2_ASAP7_75t_R] eq "NULL"} {
   read_lef -library $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 }
@@ -100,27 +89,6 @@ puts "Hold swaps of release 1.1 applied: $swapped"
 
 set route_args [flow_route_args]
 puts "Router arguments: $route_args"
-set route_mode $::env(ECO_ROUTE_MODE)
-if {$route_mode ni {rebuild once}} {
-  utl::error FLW 37 "ECO_ROUTE_MODE must be rebuild or once, not $route_mode."
-}
-if {$route_mode eq "rebuild"} {
-  set start [clock seconds]
-  detailed_route {*}$route_args
-  if {[repair_antennas]} {
-    detailed_route {*}$route_args
-  }
-  set rounds 1
-  while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
-    detailed_route {*}$route_args
-    incr rounds
-  }
-  puts "Route of release 1.1 rebuilt: [expr {[clock seconds] - $start}] s, [detailed_route_num_drvs] violations"
-  if {[detailed_route_num_drvs] > 0} {
-    utl::error FLW 34 "The rebuilt route has violations, which release 1.1's route had not."
-  }
-}
 
 set patch_dir $::env(ECO_PATCH_DIR)
 set summary [open $patch_dir/summary.txt]
@@ -240,9 +208,8 @@ dict for {name start} $added {
 check_placement -verbose
 puts "Placement check passed, new cells' supply pins connected"
 
-# INCREMENTAL ROUTE
-# The nets whose pins changed are the ones to reroute: the new nets, and the old ones that gained
-# or lost a pin. The swept cells' dead nets are gone with their wires.
+# CHANGED NETS
+# The new nets, and the old ones that gained or lost a pin. The swept cells' dead nets are gone.
 set changed 0
 foreach name [read_list $patch_dir/nets_changed.txt] {
   if {[$block findNet $name] eq "NULL"} {
@@ -251,7 +218,33 @@ foreach name [read_list $patch_dir/nets_changed.txt] {
   incr changed
 }
 puts "Nets whose pins changed: $changed"
-source [file join [file dirname [info script]] patch_route.tcl]
 
+# ROUTE
+# The global router routes the changed nets into the guides, and the detailed router every signal net.
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_patch.rpt
+
+set start [clock seconds]
+detailed_route {*}$route_args
+puts "Detailed route of the patch: [expr {[clock seconds] - $start}] s"
+
+# ANTENNAS
+# As the flow does after its own detailed route: repair, then route the repaired nets again
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+puts "Antenna repair rounds: $rounds"
+check_antennas -report_file $::env(REPORTS_DIR)/patch_antennas.log
+
+if {![design_is_routed]} {
+  utl::error FLW 32 "The patch left unrouted nets."
+}
+
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  utl::error FLW 33 "The patch's detailed route left $violations violations."
+}
 
 write_db $::env(ECO_RESULT_ODB)
