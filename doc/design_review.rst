@@ -198,9 +198,11 @@ ran. The fault that it mends is listed first.
      - CI counts each failed step, so running the power-up test on the frozen RTL, where it must still fail, fails
        every landing. A proof task kept under ``expect fail`` errors once the fix makes it pass.
      - serious
-     - CI runs the power-up test, the bench and the reset tests on the patched copy only. On the frozen RTL the test
-       stays a pending row. The patched design's proof task has no ``expect fail`` and lives with the patch.
-     - ``make ci`` on every landing, the patched design's proof log
+     - CI runs the power-up test, the bench and the reset tests on the patched copy only. ``make own-checks``, and
+       so ``make signoff``, runs the power-up test on the RTL of the hand-off database, so it fails while the
+       delivered layout has the fault. The patched design's proof task has no ``expect fail`` and lives with the
+       patch.
+     - ``make ci`` on every landing, the patched design's proof log, the own checks' ``power_up`` line
    * - E4
      - The router also moves neighbouring nets and clock trunks, and clearing a pin-access stop destroys the wires
        of untouched nets, so a rerouted-net bound taken from the changed pins alone fails. Any reroute moves slack
@@ -214,9 +216,19 @@ ran. The fault that it mends is listed first.
      - ``5_2_route.odb`` is the database before the hold ECO's eight RVT swaps. An ECO started there brings back run
        5's three FF hold misses (-4.0, -3.3 and -1.9 ps).
      - serious
-     - The ECO's edit starts from release 1.1's layout: run 7 from the hold ECO's ``6_final.odb`` with its fillers
-       removed, and run 8 from the flow's global route, which has release 1.1's placement and tree, with release
-       1.1's eight swaps applied in the session before anything else. Either way the hold ECO's swap runs again
-       after the route.
+     - The ECO's edit starts from the flow's global route, which has release 1.1's placement and tree, with release
+       1.1's eight swaps applied in the session before anything else, and the hold ECO's swap runs again after the
+       route.
      - ``signoff run`` slack group, and the frozen group against release 1.1's database (neither has run on an ECO
        database yet); the stage's swap step, seen to fail on an unescaped name and then to apply all eight swaps
+   * - E6
+     - Power-up plane row and word that make the row above the reset target count as written. The row-above prefetch
+       then reads plane macro 0 after the reset, and the plane row writer keeps its read pipeline through the frame
+       start, so a read granted up to the first frame start returns after it. Both passes are on row 0 then, which
+       has no row above, so no result uses the word, but the access is carried into the frame.
+     - moderate
+     - A frame start clears the plane row writer's read pipeline in the same way as the left window buffer's (six
+       more registers).
+     - ``tests/reset/power_up.sh`` state ``all_high``, which fails when a plane read granted at or before the first
+       frame start returns after it, and when no such read is made (fails on the frozen RTL and on the patch without
+       this fix, passes on the patched copy)
