@@ -8,17 +8,17 @@ the camera-to-encoder buses cross over both on reserved M7 tracks. These notes g
 instances and to close timing, power and test around them. Ports, protocols and the reset are defined in the
 Stettler-SME interface, and the physical plan in the Stettler-SME specification.
 
-The design is signed off as release 1.1 (commit f0d5b20). The hand-off database and views are those of the hold ECO,
-run 6 (runs/, Hold ECO, run 6): the routed database of the closure pass's run 5 with eight cells swapped to the RVT
-flavour of the same footprint. Its sign-off run gave SIGNOFF PASS, and the section Measured figures gives that run's
-figures. Figures that rest on
-the typical-only SRAM models are estimates.
+The delivered layout is release 1.1 (commit f0d5b20), and the design is not signed off. The hand-off database and
+views are those of the hold ECO, run 6 (runs/, Hold ECO, run 6): the routed database of the closure pass's run 5 with
+eight cells swapped to the RVT flavour of the same footprint. ``signoff run`` on its sign-off configuration gave
+SIGNOFF PASS in run 6, but the project's own power-up test fails on its RTL (pending row ``power_up``), so ``make
+signoff`` fails. The section Measured figures gives run 6's figures. Figures that rest on the typical-only SRAM models
+are estimates.
 
-Release 1.1 keeps the power-up fault that the Stettler-SME interface describes in section Reset: with a power-up last
-row index of 2047, results of the first frame after power-up can be wrong. Later frames, and frames after a later
-reset, are not affected, so an SoC can discard the first frame's results after power-up. That workaround follows
-from the interface's description and has no test of its own. Release 1.2 mends the fault by a functional ECO, which
-has no routed database yet and is not delivered (runs/, Functional ECO, runs 7 and 8).
+Release 1.1 has the power-up fault that the Stettler-SME interface describes in section Reset: results of the first
+frame after power-up, or after a scan shift, can be wrong. The SoC must discard the first frame after power-up and
+after every scan shift. That workaround follows from the interface's description and has no test of its own. Release
+1.2 mends the fault by a functional ECO and is not delivered.
 
 Hand-off views
 --------------
@@ -282,8 +282,8 @@ The port arcs of the models do not depend on the macros, because no port path re
 Open misses
 -----------
 
-The hand-off database is the hold ECO's of run 6, and its sign-off run passed every group. The one miss below stands
-in the pending list of the sign-off configuration, as an own test that ``signoff`` does not judge.
+The hand-off database is the hold ECO's of run 6. ``signoff`` passed every group on it, and the one miss below, an own
+test that ``signoff`` does not judge, stands in the pending list and keeps the design from being signed off.
 
 .. list-table::
    :header-rows: 1
@@ -292,8 +292,9 @@ in the pending list of the sign-off configuration, as an own test that ``signoff
    * - Check
      - Miss
    * - power_up (own)
-     - After power-up, a reset does not clear the frame limits, and a first frame can take a stale read (the
-       interface, section Reset).
+     - ``tests/reset/power_up.sh`` fails on the delivered RTL in 4 of its 5 states. After power-up or a scan shift a
+       reset does not clear the frame limits, and the first frame can take a stale read (the interface, section
+       Reset).
 
 The scan inputs meet hold at FF with +3.0 ps to spare after the ECO (``u_plane_writer.return_high[0]`` from
 ``scan_in[14]``), so the SoC's scan drivers have little margin against the budget of the Stettler-SME interface,

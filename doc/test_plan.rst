@@ -76,7 +76,9 @@ The random-start script and the power-up script build the bench with Verilator o
 the reset target's window rows inside the frame, and the left window buffer reads the left-row macros after the reset.
 The power-up script runs the bench's ``+test=config +seed=5 +gaps=20 +stall=20`` from five such states, each chosen so
 that a read is in flight or granted when the first frame starts, and the bench checks at that frame start that the
-state's read really is there, so a state whose timing drifts fails instead of passing without its hazard.
+state's read really is there, so a state whose timing drifts fails instead of passing without its hazard. It also
+fails when a plane read granted at or before the first frame start returns after it. ``make own-checks`` runs the
+script on the RTL of the hand-off database, and CI on the patched copy.
 
 .. list-table::
    :header-rows: 1
@@ -103,8 +105,9 @@ state's read really is there, so a state whose timing drifts fails instead of pa
      - fails
      - passes
    * - ``all_high``
-     - reads of both passes, with every limit and progress counter at its maximum, so that the row-above prefetch
-       also reads plane macro 0 before the frame
+     - reads of both passes, and a row-above prefetch read of plane macro 0 granted in the three cycles up to the
+       frame start. Every limit and progress counter is at its maximum but the plane word, which starts one short,
+       since a plane write at the first edge, before the reset, moves it on
      - fails
      - passes
 

@@ -8,27 +8,18 @@ raster order.
 
 <img src="runs/closure_5/routed.png" width="420" alt="routed stettler (run 5; the hold ECO of run 6 changed no geometry): right-row macros on the south edge, left-row macros north-west, plane macros north-east, clock and scan pins at the middle of the north edge">
 
-The hand-off is built from commit f0d5b20 (RTL frozen at 907c798): the routed database of the closure pass's run 5
-(flow of commit b8c22d3) with the hold ECO of run 6 (commit 0249a15), which swapped eight cells to the RVT flavour of
-the same footprint and changed no wire (runs/, Hold ECO, run 6). Its sign-off run is one `make signoff` from a clean
-clone of f0d5b20, whose sign-off configuration holds the ECO to the routed layout with a `[frozen]` table, and its
-verdict is **SIGNOFF PASS** (28 groups passed), with all 13 of our own checks passing. **Release 1.1** is commit
-f0d5b20: `signoff run --release` on the same databases also gave SIGNOFF PASS (30 passed, lock and record among
-them). One own test, `tests/reset/power_up.sh`, is a listed miss of the frozen RTL (below). Release 1.0 (commit
-b178554, not signed off) is superseded.
+**The design is not signed off.** The delivered layout is release 1.1, commit f0d5b20 (RTL frozen at 907c798): the
+routed database of the closure pass's run 5 (flow of commit b8c22d3) with the hold ECO of run 6 (commit 0249a15),
+which swapped eight cells to the RVT flavour of the same footprint and changed no wire (runs/, Hold ECO, run 6). The
+`signoff` command's verdict on its configuration (`signoff/stettler.toml`) is **SIGNOFF PASS** (run 6: 28 groups,
+and 30 with `--release`). Our own power-up test, `tests/reset/power_up.sh`, fails on its RTL in 4 of its 5 states
+(pending row `power_up`), and `make signoff` runs that test and fails. With release 1.1 an SoC must discard the first
+frame after power-up and after every scan shift (doc/, integration notes).
 
-Release 1.2, a functional ECO that mends that miss, is under way and not signed off. Its RTL patch (`eco/rtl.patch`: a
-frame start drops every left-row read in flight) makes the patched copy pass the power-up test from all five of its
-states, the formal `power_up` task without the legal-limits assumption, the bench, coverage and mutants. CI runs the
-bench, the power-up test, the reset tests and that proof on the patched copy. The ECO stage (`make patch-eco`) copies
-the changed logic into release 1.1's layout (10 cells added, 9 removed, no existing cell moved). Four attempts at an
-incremental detailed route failed: three stopped with DRT-1231 on release 1.1's routed database (runs/, Functional
-ECO, run 7), and one, which rebuilt the route in the edit session, crashed in the global router (run 8). The
-fallback, one detailed route of every signal net on release 1.1's placement and clock tree, converged to 0 violations
-and 0 antenna faults in 7,159 s at a peak of 33.9 GB on 8 threads (run 8, commit 5bad679), but that session stopped
-at a hold swap after the route and wrote no database. The stage now makes the swaps first. Its second fallback run
-was ended by the kernel for memory during the route, so there is still no ECO database, timing or sign-off run. Release 1.1 therefore
-stays the signed-off hand-off, and its views are the ones delivered.
+Release 1.2 mends that fault as a functional ECO on release 1.1's placement and clock tree. Its RTL patch
+(`eco/rtl.patch`) makes a frame start drop every left-row and plane-row read in flight, and the patched copy passes
+the power-up test in all five states, the formal `power_up` task without the legal-limits assumption, the bench,
+coverage and mutants. Release 1.2 has no signed-off database yet (pending row `patch_eco`).
 
 ## Targets and results
 
@@ -90,18 +81,11 @@ Closed:
 
 Open, each with its row in `signoff/pending` where `signoff` judges it:
 
-- power_up (own): `tests/reset/power_up.sh` fails on the frozen RTL in four of its five power-up states. The frozen
-  RTL resets neither the frame limits nor the left row writer's progress, so with a power-up last row index of 2047
-  a read in flight at the first frame start is taken into the first frame. The patched copy passes every state.
-- patch_eco (own): the functional ECO of release 1.2 has no routed database. On release 1.1's database the router
-  flagged 496 to 1,107 violations in the kept wiring in its first pass and stopped with DRT-1231 (a pin without an
-  access point) at pins of untouched nets, in three attempts of 19 to 28 minutes and 34 GB each on 8 threads; a probe
-  with no edit stopped at the same pins (runs/, Functional ECO, run 7). A fourth attempt rebuilt release 1.1's route
-  in the edit session, as the flow's antenna loop reroutes, and crashed in the global router's incremental update
-  after the edit (run 8). The fallback reroute of every signal net on the frozen placement and tree converged (0
-  violations, 7,159 s, 33.9 GB), but its session stopped at a hold swap before it wrote the database; the swaps now
-  come first, and the fallback's second run was ended for memory during the route. The ECO configuration
-  (`signoff/stettler_patch.toml`) has had no sign-off run beyond its sources.
+- power_up (own): `tests/reset/power_up.sh` fails on the RTL of the delivered database in four of its five
+  power-up states. The frozen RTL resets neither the frame limits nor the row writers' progress, so with a power-up
+  last row index of 2047 a left-row read in flight at the first frame start is taken into the first frame. A scan
+  shift leaves the same state. The patched copy of release 1.2 passes every state.
+- patch_eco (own): release 1.2's functional ECO has no signed-off database.
 - The ECO stage mends hold only where a path has a cell to slow by a flavour swap. A miss that needs new cells and
   new wires has no working ECO: the rerouting stage tried before does not converge in detailed routing on this block
   (runs/, ECO stage). Detailed routing takes about 4 hours and peaks at 35 GB on 8 threads, so only one runs at a
@@ -116,13 +100,12 @@ Open, each with its row in `signoff/pending` where `signoff` judges it:
 
 Flat timing across a hierarchy does not apply, because `stettler` is one flat block.
 
-Our own checks beside `signoff` (`make own-checks`, 13 of 13 passed in run 6): the scan shift simulation through
-every chain, the four-state reset simulation with idle inputs (also in CI), the floorplan and scan check, the SLVT
-share, utilization, clock skew, insertion delay and SRAM clock lead at each corner and mode, and the compare-select
-path report. Since run 6 a fourteenth check runs the four-state reset simulation on the patched copy as well; it
-passes on its own and has not yet run inside a whole `make own-checks`. Resets from random power-up states
-(`tests/reset/random_start.sh`) and the scan reorder's tail test run in CI. `tests/reset/power_up.sh` runs in CI on
-the patched copy only, since it is a listed miss of the frozen RTL.
+Our own checks beside `signoff` (`make own-checks`): the scan shift simulation through every chain, the four-state
+reset simulation with idle inputs on the frozen RTL and on the patched copy, the power-up test on the RTL of the
+hand-off database, the floorplan and scan check, the SLVT share, utilization, clock skew, insertion delay and SRAM
+clock lead at each corner and mode, and the compare-select path report. Resets from random power-up states
+(`tests/reset/random_start.sh`) and the scan reorder's tail test run in CI, and so does the power-up test on the
+patched copy.
 
 ## Using it
 
@@ -144,19 +127,23 @@ Sign-off (hours, outside CI):
 
     make signoff SIGNOFF_ARGS=--record
 
-It builds every stage from the checkout to GDS, the hold ECO and the hand-off views, then runs `signoff run` and
-`make own-checks`, and fails if any of them fails. The ECO's database and GDS (`build/flow/results/asap7/stettler/eco/`)
-are the hand-off. Each stage is redone only when the content of its inputs changes. Other targets, by
+It builds every stage from the checkout to GDS, the hold ECO and the hand-off views, then runs `signoff run` on the
+hand-off's configuration and `make own-checks`, and fails if any of them fails. Release 1.1's database and GDS
+(`build/flow/results/asap7/stettler/eco/`) are the hand-off. Each stage is redone only when the content of its inputs
+changes. Other targets, by
 stage: `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `final`, `eco`, `views`, and the reports
 `place-report`, `images` and `own-checks`. Results are under `build/flow/`, `build/views/`, `build/own/` and
 `build/signoff/`. The bench cases in `tests/cases/` are generated by `python3 model/make_cases.py`.
 `python3 scripts/report_model_arcs.py` prints the timing models' largest port arcs, as quoted in the integration notes.
 
 The functional ECO of release 1.2 has its own targets: `make eco-rtl` (the patched copy in `build/eco/rtl/`),
-`patch-synth`, `patch-eco` (edit, placement and route on release 1.1's layout, then fill, final report, hold repair
-and GDS, with a stamp each for the route and the stages after it), `signoff-patch`, `eco-tests` and `eco-formal`.
-`HANDOFF_RELEASE=1.2` on make's command line takes the views from the ECO's database and makes `make signoff` run
-both configurations; the default, 1.1, keeps release 1.1's database as the hand-off.
+`patch-synth`, `patch-eco` (the edit and placement on release 1.1's global route, one detailed route of every signal
+net on 12 threads, then fill, final report, hold repair and GDS, with a stamp each for the route and the stages after
+it), `signoff-patch`, `eco-tests` and `eco-formal`. `HANDOFF_RELEASE=1.2` on make's command line takes the views, the
+sign-off configuration (`signoff/stettler_patch.toml`) and the power-up test's RTL from the ECO; the default, 1.1,
+keeps release 1.1. The route modes that the stage no longer runs are kept in `eco/attempts/` outside the build: the
+incremental reroute on release 1.1's routed database runs at commit 95a748a (`make patch-eco`), and the route rebuilt
+in the edit session at commit ccb1378 (`make patch-eco PATCH_ROUTE_MODE=rebuild`).
 
 ## Layout of the repository
 
@@ -171,6 +158,6 @@ both configurations; the default, 1.1, keeps release 1.1's database as the hand-
 | flow/ | the flow configuration and our own Tcl hooks |
 | scripts/ | CI and our own checks |
 | signoff/ | the sign-off configurations (release 1.1 and the functional ECO), the locked limits and the pending list |
-| eco/ | the functional ECO's RTL and proof patches, its design file, its checks and the cone-copy script |
+| eco/ | the functional ECO's RTL and proof patches, its design file, its checks, the cone-copy script and the route modes that the stage no longer runs |
 | doc/ | specification, interface, integration notes, test plan and design review |
 | runs/ | the run table and a record of each run that decided something |
