@@ -73,8 +73,9 @@ The placement must keep the block's grids on the SoC's:
 Pins
 ----
 
-Every signal pin sits on the die edge, 0.084 um deep. The table gives where each port group lies, measured along the
-edge from its south or west end. The LEF gives each pin's position.
+Every signal pin sits on the die edge, 0.084 um deep, and neighbouring pins are 0.192 um apart, every fourth track.
+The table gives where each port group lies, measured along the edge from its south or west end, in the delivered LEF
+(``scripts/pin_spans.py``). Bit 0 of each bus is nearest that end, and single ports follow in the order listed.
 
 .. list-table::
    :header-rows: 1
@@ -87,74 +88,69 @@ edge from its south or west end. The LEF gives each pin's position.
      - Bit order
    * - west
      - M4
-     - ``s_right_tdata``
-     - 38.988 to 45.612
-     - not in order
+     - ``s_right_tdata[63:0]``
+     - 65.244 to 77.340
+     - ascending
    * - west
      - M4
      - ``s_right_tlast``, ``tready``, ``tuser``, ``tvalid``
-     - 90.924 to 91.212
+     - 77.532 to 78.108
      -
    * - west
      - M4
-     - ``s_left_tvalid``, ``tuser``, ``tready``
-     - 131.820 to 132.012
-     -
+     - ``s_left_tdata[63:0]``
+     - 123.420 to 135.516
+     - ascending
    * - west
      - M4
-     - ``s_left_tdata``
-     - 147.852 to 164.076
-     - not in order
-   * - west
-     - M4
-     - ``s_left_tlast``
-     - 181.740
+     - ``s_left_tlast``, ``tready``, ``tuser``, ``tvalid``
+     - 135.708 to 136.284
      -
    * - east
      - M4
-     - ``s_plane_tlast``, ``s_plane_tuser[1]``
-     - 50.988 to 51.084
-     -
+     - ``m_disp_tdata[63:0]``
+     - 51.036 to 63.132
+     - ascending
    * - east
      - M4
-     - ``s_plane_tvalid``, ``s_plane_tuser[0]``, ``s_plane_tready``
-     - 78.348 to 78.540
-     -
+     - ``s_plane_tdata[63:0]``
+     - 63.324 to 75.420
+     - ascending
    * - east
      - M4
-     - ``s_plane_tdata`` and ``m_disp_tdata``, interleaved, with ``m_disp_tvalid``, ``tuser``, ``tready``,
-       ``tlast`` at 85.068 to 85.356 and ``evt_winner`` at 89.868
-     - 76.620 to 91.212
-     - not in order
+     - ``s_plane_tuser[1:0]``
+     - 75.612 to 75.804
+     - ascending
    * - east
      - M4
-     - ``evt_issue_last``
-     - 90.828
+     - ``evt_issue_last``, ``evt_winner``, ``m_disp_tlast``, ``m_disp_tready``, ``m_disp_tuser``,
+       ``m_disp_tvalid``, ``s_plane_tlast``, ``s_plane_tready``, ``s_plane_tvalid``
+     - 75.996 to 77.532
      -
    * - north
      - M5
-     - ``scan_in``, then ``scan_en`` and ``rst_n``
-     - 125.868 to 134.220
-     - not in order
+     - ``scan_in[15:0]``
+     - 130.908 to 133.788
+     - ascending
+   * - north
+     - M5
+     - ``rst_n``, ``scan_en``
+     - 133.980 to 134.172
+     -
    * - north
      - M5
      - ``clk``
-     - 136.716
+     - 136.668
      -
    * - north
      - M5
-     - ``scan_out``
-     - 137.292 to 145.740
-     - not in order
-
-The table above was read from the second pass's layout and has not been redrawn from release 1.0. In release 1.0 the
-bus pins are placed in bit order, one group per stream, within the spans of the Stettler-SME specification, section
-Pins, on every fourth M4 track. The SoC routes to each bit where the release LEF puts it.
+     - ``scan_out[15:0]``
+     - 142.812 to 145.692
+     - ascending
 
 The interface ignores ``s_left_tlast``, ``s_right_tlast``, ``s_plane_tlast`` and ``s_plane_tuser[1]``, which connect
-to nothing inside. ``m_disp_tdata[63:39]`` are zero in every result beat (bit 39 is zero at ``WINDOW_WIDTH`` 3). In
-the second pass they were driven by tie cells and had no timing arcs. In release 1.0 they come from flip-flops that
-synthesis keeps, whose next state is zero.
+to nothing inside. ``m_disp_tdata[63:39]`` are zero in every result beat (bit 39 is zero at ``WINDOW_WIDTH`` 3). They
+come from flip-flops that synthesis keeps, whose next state is zero.
 
 M7 reservation
 --------------
