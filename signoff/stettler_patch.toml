@@ -22,7 +22,9 @@ gds = "$flow/results/asap7/stettler/patch_final/6_final.gds"
 start = "$flow/results/asap7/stettler/eco/6_final.odb"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["M8", "M9", "V7", "V8", "V9"]
-reason = "functional ECO of release 1.2 on release 1.1's placement and clock tree: new cells beside their registers, no existing cell moved, every signal net routed again from the global route"
+# The old gates of the changed cones, which the edit removes (eco/cone_patch.py's list)
+except = ["_72005_", "_72006_", "_72007_", "_72031_", "_72032_", "_72033_", "_72057_", "_72058_", "_72059_", "_72492_", "_72493_", "_72494_", "_72495_", "_72514_", "_72515_", "_72516_", "_72517_"]
+reason = "functional ECO of release 1.2 on release 1.1's placement and clock tree: new cells beside their registers, the old gates of the changed cones removed, no existing cell moved, every signal net routed again from the global route"
 
 # ECO TARGETS
 # Set from the cone copy on the global route, before the routed database was edited. It finds the 15 changed
