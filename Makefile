@@ -75,7 +75,7 @@ $(STAMPS)/eco.hash: $(STAMPS)/final.hash FORCE
 
 # The hand-off: release 1.1, the hold ECO's database, or release 1.2, the functional ECO's. The views, the sign-off
 # configuration that make signoff runs and the RTL on which the own checks run the power-up test follow it.
-HANDOFF_RELEASE = 1.1
+HANDOFF_RELEASE = 1.2
 ifeq ($(HANDOFF_RELEASE),1.2)
 HANDOFF_STAMP = patch_eco
 HANDOFF_RESULTS = $(RELEASE_RESULTS)

@@ -219,8 +219,8 @@ ran. The fault that it mends is listed first.
      - The ECO's edit starts from the flow's global route, which has release 1.1's placement and tree, with release
        1.1's eight swaps applied in the session before anything else, and the hold ECO's swap runs again after the
        route.
-     - ``signoff run`` slack group, and the frozen group against release 1.1's database (neither has run on an ECO
-       database yet); the stage's swap step, seen to fail on an unescaped name and then to apply all eight swaps
+     - ``signoff run`` slack group, and the frozen group against release 1.1's database (both pass on release 1.2,
+       run 9); the stage's swap step, seen to fail on an unescaped name and then to apply all eight swaps
    * - E6
      - Power-up plane row and word that make the row above the reset target count as written. The row-above prefetch
        then reads plane macro 0 after the reset, and the plane row writer keeps its read pipeline through the frame

@@ -8,17 +8,11 @@ the camera-to-encoder buses cross over both on reserved M7 tracks. These notes g
 instances and to close timing, power and test around them. Ports, protocols and the reset are defined in the
 Stettler-SME interface, and the physical plan in the Stettler-SME specification.
 
-The delivered layout is release 1.1 (commit f0d5b20), and the design is not signed off. The hand-off database and
-views are those of the hold ECO, run 6 (runs/, Hold ECO, run 6): the routed database of the closure pass's run 5 with
-eight cells swapped to the RVT flavour of the same footprint. ``signoff run`` on its sign-off configuration gave
-SIGNOFF PASS in run 6, but the project's own power-up test fails on its RTL (pending row ``power_up``), so ``make
-signoff`` fails. The section Measured figures gives run 6's figures. Figures that rest on the typical-only SRAM models
-are estimates.
-
-Release 1.1 has the power-up fault that the Stettler-SME interface describes in section Reset: results of the first
-frame after power-up, or after a scan shift, can be wrong. The SoC must discard the first frame after power-up and
-after every scan shift. That workaround follows from the interface's description and has no test of its own. Release
-1.2 mends the fault by a functional ECO and is not delivered.
+The delivered layout is release 1.2, and it is signed off. Release 1.2 is a functional ECO on the placement and clock
+tree of release 1.1 (commit f0d5b20): a frame start drops every read in flight, which mends release 1.1's power-up
+fault, with 18 cells added and 17 removed and every signal net routed again. Its sign-off run (``make signoff`` at
+commit cfef3cf, runs/, Functional ECO, run 9) gave SIGNOFF PASS, and every own check passed. The section Measured
+figures gives that run's figures. Figures that rest on the typical-only SRAM models are estimates.
 
 Hand-off views
 --------------
@@ -40,7 +34,7 @@ passes (the views check, ``scripts/check_views.tcl``).
      - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each written with one corner loaded
    * - ``stettler.v``
      - the routed netlist, without taps and fillers. It uses cells of all three of the kit's flavours: LVT as the
-       base, SLVT (4.75% of the cells) and 8 RVT cells from the hold ECO, so flat timing and stream-out at the SoC
+       base, SLVT (4.75% of the cells) and 11 RVT cells from the hold repairs, so flat timing and stream-out at the SoC
        need the kit's RVT Liberty, LEF and GDS beside the LVT and SLVT ones.
    * - ``stettler_slow.spef``, ``stettler_fast.spef``
      - extracted parasitics. ASAP7 has one extraction rule set, so both files hold the same extraction.
@@ -230,10 +224,10 @@ Port timing is budgeted in the Stettler-SME interface, section Port timing, with
 clock arrival at the block's registers. The models count from the ``clk`` pin instead and contain the insertion delay,
 so the mean arrival M of the corner converts them. An input's setup arc plus M is the time the input takes inside the
 block, its hold arc less M is the hold it needs after the mean arrival, and an output's clock-to-output arc less M is
-its delay after the mean arrival. At SS, before derates, with M = 384.7 ps (own clock report, run 6), the largest setup at
-the luma inputs (27.4 ps, ``s_left_tvalid``) takes 412.1 ps inside against the 534 ps that the 355 ps budget leaves,
-and the largest clock-to-output apart from ``scan_out`` (650.8 ps, ``m_disp_tlast``) comes 266.1 ps after the mean
-arrival against the 444 ps that the 445 ps budget leaves. Every port is registered at the edge, and no
+its delay after the mean arrival. At SS, before derates, with M = 384.7 ps (own clock report, run 9), the largest
+setup at the luma inputs (28.9 ps, ``s_left_tvalid``) takes 413.6 ps inside against the 534 ps that the 355 ps budget
+leaves, and the largest clock-to-output apart from ``scan_out`` (666.1 ps, ``m_disp_tlast``) comes 281.4 ps after the
+mean arrival against the 444 ps that the 445 ps budget leaves. Every port is registered at the edge, and no
 port path goes through a macro.
 
 The models hold a setup and a hold arc to ``clk`` at every input and a clock-to-output arc at every output, apart
@@ -269,8 +263,8 @@ The ten fakeram macros have timing and power views at the typical corner only, a
 at SS and FF with 10% derates instead of 5%. Every figure that depends on them is an estimate:
 
 - the block's internal setup and hold through the macros (the read at cycle 3 and the macro inputs' 50 ps hold),
-- the SRAM clock taps, planned to lead their driving registers by 40 ps. Run 6's clock report gives a lead of 17.0 to
-  44.1 ps at SS, mean 34.1 ps, with six of the ten macros under 40 ps (17.0, 18.3, 22.9, 35.5, 36.8 and 38.7 ps),
+- the SRAM clock taps, planned to lead their driving registers by 40 ps. Run 9's clock report gives a lead of 17.9 to
+  44.4 ps at SS, mean 34.3 ps, with six of the ten macros under 40 ps (17.9, 18.6, 23.0, 35.5, 36.6 and 39.0 ps),
 - the power and the static IR drop, whose macro share comes from the macros' Liberty and the specification's figures.
 
 The port arcs of the models do not depend on the macros, because no port path reaches one.
@@ -278,23 +272,12 @@ The port arcs of the models do not depend on the macros, because no port path re
 Open misses
 -----------
 
-The hand-off database is the hold ECO's of run 6. ``signoff`` passed every group on it, and the one miss below, an own
-test that ``signoff`` does not judge, stands in the pending list and keeps the design from being signed off.
+The hand-off database has no open miss: ``signoff`` passed every group on it, every own check passed, and the pending
+list is empty.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
-
-   * - Check
-     - Miss
-   * - power_up (own)
-     - ``tests/reset/power_up.sh`` fails on the delivered RTL in 4 of its 5 states. After power-up or a scan shift a
-       reset does not clear the frame limits, and the first frame can take a stale read (the interface, section
-       Reset).
-
-The scan inputs meet hold at FF with +3.0 ps to spare after the ECO (``u_plane_writer.return_high[0]`` from
-``scan_in[14]``), so the SoC's scan drivers have little margin against the budget of the Stettler-SME interface,
-section Port timing, at FF.
+The worst hold slack at FF is +3.1 ps (run 9, ``u_slice_0/left_4[1]``, inside the block). The scan inputs had +3.0 ps
+at FF in release 1.1 and were not read apart in run 9, so the SoC's scan drivers should be taken to have little
+margin against the budget of the Stettler-SME interface, section Port timing, at FF.
 
 Measured figures
 ----------------
@@ -307,44 +290,44 @@ Measured figures
      - Value
      - Source
    * - register clock arrival at SS, min / mean / max (skew)
-     - 360.5 / 384.7 / 430.8 ps (70.3 ps)
-     - own clock report, run 6
+     - 360.9 / 384.7 / 431.9 ps (71.0 ps)
+     - own clock report, run 9
    * - register clock arrival at TT, min / mean / max (skew)
-     - 263.4 / 282.7 / 318.2 ps (54.7 ps)
-     - own clock report, run 6
+     - 264.0 / 282.7 / 319.2 ps (55.2 ps)
+     - own clock report, run 9
    * - register clock arrival at FF, min / mean / max (skew)
-     - 208.9 / 225.5 / 256.9 ps (48.0 ps)
-     - own clock report, run 6
+     - 209.4 / 225.6 / 256.9 ps (47.4 ps)
+     - own clock report, run 9
    * - insertion delay of ``clk`` in the SS model, as the views check prints it (min rise, min fall, max rise, max fall)
-     - 280.6 / 314.4 / 388.7 / 419.7 ps
-     - views of run 6
+     - 280.8 / 314.6 / 389.7 / 421.0 ps
+     - views of run 9
    * - insertion delay of ``clk`` in the FF model, same order
-     - 174.1 / 180.5 / 240.6 / 252.0 ps
-     - views of run 6
+     - 174.3 / 180.7 / 240.5 / 252.0 ps
+     - views of run 9
    * - largest setup / hold at the inputs, SS model
-     - 27.4 ps (``s_left_tvalid``) / 279.3 ps (``m_disp_tready``)
-     - views of run 6, ``scripts/report_model_arcs.py``
+     - 28.9 ps (``s_left_tvalid``) / 279.2 ps (``m_disp_tready``)
+     - views of run 9, ``scripts/report_model_arcs.py``
    * - largest clock-to-output at 4 fF, SS model, apart from ``scan_out`` (``scan_out``)
-     - 650.8 ps (``m_disp_tlast``) (679.7 ps, ``scan_out[2]``)
-     - views of run 6, ``scripts/report_model_arcs.py``
+     - 666.1 ps (``m_disp_tlast``) (681.8 ps, ``scan_out[2]``)
+     - views of run 9, ``scripts/report_model_arcs.py``
    * - largest setup / hold at the inputs, FF model
-     - 10.6 ps (``s_left_tvalid``) / 163.8 ps (``m_disp_tready``)
-     - views of run 6, ``scripts/report_model_arcs.py``
+     - 11.5 ps (``s_left_tvalid``) / 163.9 ps (``m_disp_tready``)
+     - views of run 9, ``scripts/report_model_arcs.py``
    * - largest clock-to-output at 4 fF, FF model, apart from ``scan_out`` (``scan_out``)
-     - 376.5 ps (``m_disp_tlast``) (396.6 ps, ``scan_out[2]``)
-     - views of run 6, ``scripts/report_model_arcs.py``
+     - 383.6 ps (``m_disp_tlast``) (398.2 ps, ``scan_out[2]``)
+     - views of run 9, ``scripts/report_model_arcs.py``
    * - static IR drop, VSS / VDD (0.70 V, workload)
-     - 1.09% (7.63 mV) / 1.04% (7.31 mV), estimate
-     - sign-off, run 6
+     - 1.09% (7.65 mV) / 1.05% (7.32 mV), estimate
+     - sign-off, run 9
    * - power on the workload at TT, of it in the macros
-     - 72.59 mW, 48.59 mW, estimate
-     - sign-off, run 6
+     - 72.58 mW, 48.59 mW, estimate
+     - sign-off, run 9
    * - macro power in the drop analysis, 64x256 and 256x64 / 256x128
      - 4.66 / 5.66 mW each, estimate
      - sign-off configuration (Liberty's 3.16 mW plus the specification's figure)
    * - setup / hold slack, worst over both modes and corners
-     - +2.2 ps (SS) / +3.0 ps (FF)
-     - sign-off, run 6
+     - +9.3 ps (SS) / +3.1 ps (FF)
+     - sign-off, run 9
 
 The setup and hold values of the models exclude the ``scan_en`` and ``scan_in`` arcs, and the clock-to-output values
-give ``scan_out`` apart, since these matter in the shift mode only. The largest ``scan_en`` setup is 2,576.6 ps at SS and 1,522.7 ps at FF (views of run 6).
+give ``scan_out`` apart, since these matter in the shift mode only. The largest ``scan_en`` setup is 2,579.6 ps at SS and 1,516.7 ps at FF (views of run 9).

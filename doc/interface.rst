@@ -373,15 +373,9 @@ progress counters of the row writers and the plane counter keep their power-up v
 which loads or clears each of them. Until then they can make the left window buffer read the left-row macros. With a
 power-up last row index of 2045 or more, rows of the buffer's reset target count as inside the frame and already
 written. The row-above prefetch of candidate select can likewise read plane macro 0 before the first frame. Such reads
-change no macro and no output. In release 1.2 a frame start drops every left-row and plane-row read still in flight,
-so none of them answers a word of the frame.
-
-Release 1.1 lacks that rule. There a left-row read still in flight when the first frame starts is taken as a word of
-that frame, and results of the first frame can be wrong. That needs a power-up last row index of exactly 2047, since
-only then does image row 0 lie in the reset target's window. A plane-row read can also return after the frame start,
-while both passes are on row 0, which has no row above, so no result uses it. Every register shifts while ``scan_en``
-is high, so a scan shift leaves the limits and the progress as arbitrary as power-up, and the reset after it clears
-neither. With release 1.1 the SoC must therefore discard the first frame after power-up and after every scan shift.
+change no macro and no output. A frame start drops every left-row and plane-row read still in flight, so none of
+them answers a word of the frame. Every register shifts while ``scan_en`` is high, so a scan shift leaves the limits
+and the progress as arbitrary as power-up, and the same rule covers the first frame after it.
 
 .. list-table::
    :header-rows: 1

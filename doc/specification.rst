@@ -219,8 +219,8 @@ fetched, early in row y. Row y + 3 is first needed by row y + 1. The left stream
 every row, and the slots need no word-by-word release, unlike the right rows. Each pass reads every word of the five
 window rows once, so the three macros together see 1.25 reads and 0.125 writes per pixel. The busiest macro holds two
 window rows and sees at most 0.5 accesses per pixel against 8.06 cycles. A read takes three cycles from grant to the
-returned word. From release 1.2 a frame start drops every read still in flight, so a read made before the frame, such
-as one prompted by power-up limits, never answers a word of it.
+returned word. A frame start drops every read still in flight, so a read made before the frame, such as one prompted
+by power-up limits, never answers a word of it.
 
 Plane rows
 ~~~~~~~~~~
@@ -230,8 +230,8 @@ macros suffice. Word m of row y is written only after pixels 4m to 4m + 3 of row
 row y needs the winners of pixels 4m + 2 to 4m + 4 of row y - 1, which include both colours. Both passes of row y - 1
 have therefore been issued through pixel 4m + 3 and pixel 4m + 4 is issued too, and these are every pixel of row y - 1
 that reads word m of row y - 2. Each pass reads every word of the row above once (0.5 reads per pixel on one macro), and
-the packing register writes one word per 4 winners (0.25 writes per pixel on the other). From release 1.2 a frame
-start drops every read of the row above still in flight, as it does the left-row reads.
+the packing register writes one word per 4 winners (0.25 writes per pixel on the other). A frame start drops every
+read of the row above still in flight, as it does the left-row reads.
 
 One read per window row
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -362,13 +362,11 @@ START, which loads the limits and is the frame start.
    * - ``u_config.last_row``, ``last_beat``, ``u_left_writer.left_row``, ``left_beat``
      - frame start
      - Before the first frame they can make the left window buffer read (``last_row`` of 2045 or more). A frame start
-       drops every read in flight (release 1.2). In release 1.1 a read in flight at the first frame start can be taken
-       into the frame, after power-up and after a scan shift.
+       drops every read in flight.
    * - ``u_config.last_word4``, ``u_plane_writer.plane_row``, ``plane_word``, ``u_candidate_select.g_above[*].word_low``
      - frame start, retarget
      - Before the first frame they can make the row-above prefetch read plane macro 0. A frame start drops every read
-       in flight (release 1.2). In release 1.1 such a read returns within three cycles of the frame start, while both
-       passes are on row 0, which has no row above, and moving to row 1 clears their flags.
+       in flight.
    * - ``u_config.last_word16``, ``last_column``, the plane counter, both luma windows' counters
      - frame start
      - Read only with a pick, a load, a luma or plane store or a result handshake, none of which happens before the

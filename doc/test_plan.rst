@@ -114,8 +114,8 @@ script on the RTL of the hand-off database, and CI on the patched copy.
 With ``last_row`` at 2045 or 2046 only window rows 0 and 1 of the reset target (image rows -2 and -1 of the first
 row) lie inside the frame, and no pixel of the first row uses them, so the stray return is not seen at the ports. A
 wrong result needs ``last_row`` at 2047 and a read of window row 2 granted in the cycle before the frame start or in
-it, which in this run is a frame start 3, 4, 6 or 7 cycles after the reset. The frozen RTL's failures
-stay a listed miss. ``make ci`` runs the power-up script, the random-start runs, the four-state reset and the bench on
+it, which in this run is a frame start 3, 4, 6 or 7 cycles after the reset. The frozen RTL fails, as it should, and
+the delivered RTL is the patched copy. ``make ci`` runs the power-up script, the random-start runs, the four-state reset and the bench on
 the patched copy of release 1.2, and the random-start runs and the four-state reset on the frozen RTL. Random starts
 reach a state of this kind too rarely to show it.
 

@@ -111,3 +111,14 @@ FF, before repair at placement and after it from the clock tree on. Area is the 
      - not reported by the incremental global route
      - 0 router violations after the fallback's route, 0 antenna violations; sign-off drc not run on it
      - not read
+   * - `Functional ECO, run 9 <function_eco_9.rst>`_ and release 1.2
+     - cfef3cf (patch route of 5b3a6b4), from release 1.1's global route rebuilt at f0d5b20's stages, RTL 907c798
+       with eco/rtl.patch
+     - every signal net routed on release 1.1's placement and tree, fill, hold repair, GDS and a whole sign-off run
+       (SIGNOFF PASS, release 1.2)
+     - +9.3 routed (sign-off, SS)
+     - 0 routed
+     - +3.1 routed (sign-off, FF)
+     - not reported by the incremental global route
+     - 0 (sign-off drc, 107 of 532 windows), 0 router violations
+     - 11,001 routed (sign-off's count)

@@ -6,52 +6,54 @@ and right luma and the previous frame's planes over AXI4-Stream, scores eight ca
 3 x 5 window cost (`WINDOW_WIDTH` 3), one candidate a cycle, and streams out each pixel's winning plane and cost in
 raster order.
 
-<img src="runs/closure_5/routed.png" width="420" alt="routed stettler (run 5; the hold ECO of run 6 changed no geometry): right-row macros on the south edge, left-row macros north-west, plane macros north-east, clock and scan pins at the middle of the north edge">
 
-**The design is not signed off.** The delivered layout is release 1.1, commit f0d5b20 (RTL frozen at 907c798): the
-routed database of the closure pass's run 5 (flow of commit b8c22d3) with the hold ECO of run 6 (commit 0249a15),
-which swapped eight cells to the RVT flavour of the same footprint and changed no wire (runs/, Hold ECO, run 6). The
-`signoff` command's verdict on its configuration (`signoff/stettler.toml`) is **SIGNOFF PASS** (run 6: 28 groups,
-and 30 with `--release`). Our own power-up test, `tests/reset/power_up.sh`, fails on its RTL in 4 of its 5 states
-(pending row `power_up`), and `make signoff` runs that test and fails. With release 1.1 an SoC must discard the first
-frame after power-up and after every scan shift (doc/, integration notes).
+<img src="runs/function_eco_9/routed.png" width="420" alt="routed stettler, release 1.2 (run 9): right-row macros on the south edge, left-row and plane macros along the north edge, clock and scan pins at the middle of the north edge">
 
-Release 1.2 mends that fault as a functional ECO on release 1.1's placement and clock tree. Its RTL patch
-(`eco/rtl.patch`) makes a frame start drop every left-row and plane-row read in flight, and the patched copy passes
-the power-up test in all five states, the formal `power_up` task without the legal-limits assumption, the bench,
-coverage and mutants. Release 1.2 has no signed-off database yet (pending row `patch_eco`).
+The delivered layout is **release 1.2**, and it is signed off. One `make signoff HANDOFF_RELEASE=1.2` at commit
+cfef3cf gave **SIGNOFF PASS** from the ECO's sign-off configuration (`signoff/stettler_patch.toml`: 29 groups passed;
+antenna, rebuilt, levels, faults and record not applicable), and all 15 of our own checks passed, the power-up test
+on the patched RTL among them (runs/, Functional ECO, run 9). Every stage that it read had been built on this machine
+from an empty build folder, by `make eco` and `make patch-eco` with the same stage inputs. A `make signoff` from a
+fresh clone has not been run on release 1.2.
+
+Release 1.2 is a functional ECO of release 1.1 (commit f0d5b20: run 5's routed database with run 6's hold ECO, RTL
+frozen at 907c798). Its RTL patch (`eco/rtl.patch`, applied by make to a copy) makes a frame start drop every
+left-row and plane-row read in flight, which mends release 1.1's power-up fault: after power-up or a scan shift, a
+read made before the first frame could be taken into it. The patch went into release 1.1's placement and clock tree
+as 18 new cells beside their registers, with 17 old gates removed, no existing cell moved, and every signal net routed
+again from release 1.1's global route (38,537 nets rerouted, 0 router violations). Release 1.1's eight RVT hold swaps
+stay, and the hold repair on the patch's own extraction swapped three more cells.
 
 ## Targets and results
 
-Every layout and sign-off figure below is from run 6's sign-off run of commit f0d5b20 on the ECO database, but for the
-DRC seeds of run 8 on the same GDS. Run 7 (make eco at commit 14246d9) rebuilt that database on another machine from
-the same commits and got the same routing (540,018 um of wire, 832,278 vias) and the same eight hold swaps. Figures
-that rest on the typical-only SRAM models (macro timing, power, IR drop) are estimates.
+Every figure below is from run 9's sign-off run of commit cfef3cf on release 1.2's database, its own checks and its
+views. Figures that rest on the typical-only SRAM models (macro timing, power, IR drop) are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup after routing, both modes, SS/TT/FF | >= 0 | +2.2 ps worst (`func`, SS; `signoff` slack, extracted) | Run 6, f0d5b20 |
-| Hold, both modes, SS/TT/FF | >= 0 | +3.0 ps at FF, +10.4 ps at TT, +11.4 ps at SS (`signoff` slack, extracted) | Run 6, f0d5b20 |
-| Final netlist against the RTL | equal (`signoff` rtl, equiv) | equal: every register, output and macro input | Run 6, f0d5b20 |
-| Gate-level simulation | every bench run passes | 20 of 20 items pass on the final netlist | Run 6, f0d5b20 |
-| Slew, capacitance | Liberty's limits | within them (`signoff` electrical) | Run 6, f0d5b20 |
-| Clock-pin slew at TT, port-register skew | <= 60 ps, 5% of the period | 53.5 ps; within both at every corner and mode (`signoff` clocks) | Run 6, f0d5b20 |
-| Clock skew, insertion at each corner | reported | SS 70.3 ps, 360.5 to 430.8 ps; TT 54.7 ps, 263.4 to 318.2 ps; FF 48.0 ps, 208.9 to 256.9 ps (own report, routed) | Run 6, f0d5b20 |
-| SRAM clock lead | about 40 ps, hold met by buffers where short | mean 34.1 ps at SS over the ten macros, 17.0 ps least; 20.5 ps mean at FF, 7.7 ps least (own report); SRAM input hold met | Run 6, f0d5b20 |
-| Compare-select loop, worst reg-to-reg | report at each hand-off | +118.7 ps at SS, logic depth 13 (own report, routed) | Run 6, f0d5b20 |
-| Routing DRC and antennas | none | 0 (`signoff` drc on 107 of 532 windows, default seed), 0 router violations, 0 antenna faults; `signoff` drc with 4 further seeds on the same GDS: 0 each, about 242 distinct windows in all (own estimate) | Run 6, f0d5b20; seeds: run 8 |
-| Routing layers | signals M1 to M7, M7 bands free, M8 and M9 power | 0 global-route overflow, M7 1.22% used; `signoff` routing passes | Run 6, f0d5b20 |
-| Static IR drop | <= 2% per rail | 1.09% VSS, 1.04% VDD | Run 6, f0d5b20 |
-| Power on the workload | reported | 72.59 mW at TT, 48.59 mW of it in the macros | Run 6, f0d5b20 |
-| Scan shift, 16 chains | every chain returns its pattern | every chain passes on the routed netlist (own check) | Run 6, f0d5b20 |
-| Cycles per pixel, 1024 wide | <= 9 | 8.058 (1024 x 17 frame) | Run 6, f0d5b20 (RTL bench) |
-| Issue-to-winner latency | <= 17 cycles | 11 | Run 6, f0d5b20 (RTL bench) |
-| Cells | 100,000 (150,000 at synthesis) | 71,529 at synthesis, 77,110 in the final netlist | Run 6, f0d5b20 |
-| Starting utilization, aspect | 46%, 1.5:1 | 46.23%, 1.500 (core 267.246 x 178.200 um, die 271.566 x 182.520 um = 49,566 um2) | Run 6, f0d5b20 |
-| Final utilization | reported | 49.76% (cells and macros over the core), cell area +18.1% since synthesis | Run 6, f0d5b20 |
-| SLVT share | <= 28% of cells | 4.75% of 77,110 cells (and 8 RVT cells from the hold ECO) | Run 6, f0d5b20 |
-| Line and branch coverage | >= 90% | `signoff` coverage passes | Run 6, f0d5b20 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (`signoff` mutants); all six survivors proved invisible at the ports by our own proofs | Run 6, f0d5b20; Mutants |
+| Setup after routing, both modes, SS/TT/FF | >= 0 | +9.3 ps worst (`func`, SS; `signoff` slack, extracted) | Run 9, cfef3cf |
+| Hold, both modes, SS/TT/FF | >= 0 | +3.1 ps at FF, +9.3 ps at TT, +13.6 ps at SS (`signoff` slack, extracted) | Run 9, cfef3cf |
+| Final netlist against the RTL | equal (`signoff` rtl, equiv) | equal to the patched RTL and its synthesis: every register, output and macro input | Run 9, cfef3cf |
+| Gate-level simulation | every bench run passes | 20 of 20 items pass on the final netlist | Run 9, cfef3cf |
+| Slew, capacitance | Liberty's limits | within them (`signoff` electrical) | Run 9, cfef3cf |
+| Clock-pin slew at TT, port-register skew | <= 60 ps, 5% of the period | 53.0 ps; port skew 35.1 ps at SS in `func` (limit 44.45 ps), within both at every corner and mode (`signoff` clocks) | Run 9, cfef3cf |
+| Clock skew, insertion at each corner | reported | SS 71.0 ps, 360.9 to 431.9 ps; TT 55.2 ps, 264.0 to 319.2 ps; FF 47.4 ps, 209.4 to 256.9 ps (own report, routed) | Run 9, cfef3cf |
+| SRAM clock lead | about 40 ps, hold met by buffers where short | mean 34.3 ps at SS over the ten macros, 17.9 ps least; 20.8 ps mean at FF, 8.1 ps least (own report); SRAM input hold met | Run 9, cfef3cf |
+| Compare-select loop, worst reg-to-reg | report at each hand-off | +116.7 ps at SS, logic depth 13 (own report, routed) | Run 9, cfef3cf |
+| Routing DRC and antennas | none | 0 (`signoff` drc on 107 of 532 windows, default seed), 0 router violations, 0 antenna faults | Run 9, cfef3cf |
+| Routing layers | signals M1 to M7, M7 bands free, M8 and M9 power | no net above M7, 0 signal shapes in the M7 bands (own floorplan check); `signoff` routing passes | Run 9, cfef3cf |
+| Static IR drop | <= 2% per rail | 1.09% VSS, 1.05% VDD | Run 9, cfef3cf |
+| Power on the workload | reported | 72.58 mW at TT, 48.59 mW of it in the macros | Run 9, cfef3cf |
+| Scan shift, 16 chains | every chain returns its pattern | every chain passes on the routed netlist (own check) | Run 9, cfef3cf |
+| Cycles per pixel, 1024 wide | <= 9 | 8.058 (1024 x 17 frame) | Run 9, cfef3cf (RTL bench) |
+| Issue-to-winner latency | <= 17 cycles | 11 | Run 9, cfef3cf (RTL bench) |
+| Cells | 100,000 (150,000 at synthesis) | 71,658 at synthesis of the patched RTL, 77,111 in the final netlist | Run 9, cfef3cf |
+| Starting utilization, aspect | 46%, 1.5:1 | 46.23%, 1.500 (core 267.246 x 178.200 um, die 271.566 x 182.520 um = 49,566 um2) | Run 9, cfef3cf |
+| Final utilization | reported | 49.76% (cells and macros over the core), cell area +18.1% since synthesis | Run 9, cfef3cf |
+| SLVT share | <= 28% of cells | 4.75% of 77,111 cells (and 11 RVT cells from the hold repairs) | Run 9, cfef3cf |
+| Line and branch coverage | >= 90% | 99.78% and 99.75% (`signoff` coverage) | Run 9, cfef3cf |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (`signoff` mutants); the six survivors are release 1.1's, whose own proofs ran on the frozen RTL | Run 9, cfef3cf; Mutants |
+| ECO targets | cells added <= 36, removed <= 17, moved 0, resized <= 10, nets rerouted <= 79,000 | 18, 17, 0, 3, 38,537 (`signoff` frozen and goals) | Run 9, cfef3cf |
 
 ## What is closed and what is open
 
@@ -75,28 +77,35 @@ Closed:
 - Structure: the stale allow entry is gone and the group passes.
 - Scan chains are stitched by clock group and reordered after the tree, the clock tree passes `signoff` clocks at
   every corner and mode, and slew passes `signoff` electrical.
-- The hand-off views (`make views`) are built from the ECO database and read back: GDS, abstract LEF with the M7
-  bands, Liberty at SS and FF, netlist, SPEF at both corners and both modes' SDC.
-- All six mutant survivors have a finished proof in `formal/` (runs/, Mutants), though `signoff` still counts them.
+- The power-up fault of release 1.1: in release 1.2 a frame start drops every left-row and plane-row read in
+  flight, and `tests/reset/power_up.sh` passes on the delivered RTL in all five states. It fails on the frozen RTL
+  in four, and on the left-row part of the patch alone in one (runs/, Functional ECO, run 9).
+- The functional ECO (`make patch-eco`): the edit on release 1.1's global route, one detailed route of every signal
+  net on release 1.1's placement and tree (0 violations, 5,339 s and 36.0 GB on 12 threads), the fill, the final
+  report, the hold repair with its six corner and mode checks, and the GDS.
+- The hand-off views (`make views HANDOFF_RELEASE=1.2`) are built from release 1.2's database and read back: GDS,
+  abstract LEF with the M7 bands, Liberty at SS and FF, netlist, SPEF at both corners and both modes' SDC.
+- All six mutant survivors have a finished proof in `formal/` on the frozen RTL (runs/, Mutants), though `signoff`
+  still counts them.
 
-Open, each with its row in `signoff/pending` where `signoff` judges it:
+Open:
 
-- power_up (own): `tests/reset/power_up.sh` fails on the RTL of the delivered database in four of its five
-  power-up states. The frozen RTL resets neither the frame limits nor the row writers' progress, so with a power-up
-  last row index of 2047 a left-row read in flight at the first frame start is taken into the first frame. A scan
-  shift leaves the same state. The patched copy of release 1.2 passes every state.
-- patch_eco (own): release 1.2's functional ECO has no signed-off database.
 - The ECO stage mends hold only where a path has a cell to slow by a flavour swap. A miss that needs new cells and
-  new wires has no working ECO: the rerouting stage tried before does not converge in detailed routing on this block
-  (runs/, ECO stage). Detailed routing takes about 4 hours and peaks at 35 GB on 8 threads, so only one runs at a
-  time on this machine. A probe put the rail vias' share of that peak at about 2.7 GB, an estimate; the rest is not
-  explained.
+  new wires has no incremental route: every incremental detailed route tried on this block failed (runs/, ECO stage,
+  and Functional ECO, runs 7 and 8), and the functional ECO reroutes every signal net instead. Detailed routing takes
+  1.5 to 2 hours and about 35 GB, so only one runs at a time on this machine.
 - The flow before the ECO still leaves `scan_in[*]` out of its hold margins, the cause of two of run 5's misses. A
   rerun from the clock tree with them added was not made.
-- The sign-off run took the stages up to the ECO over from the working build by content hash. Its `lock` group was
-  not applicable in the clone; the release run in the working checkout passed it.
-- The block holds RVT cells now (8 of 77,110), so an integrator's flat timing and stream-out need the kit's RVT
-  Liberty and GDS beside the LVT and SLVT ones (doc/, integration notes).
+- `signoff drc` ran on 107 of the die's 532 windows of release 1.2's GDS (default seed). Four further seeds ran on
+  release 1.1's GDS (runs/, Functional ECO, run 8), not on release 1.2's.
+- The mutant survivors' own proofs ran on the frozen RTL. On the patched copy, `make eco-formal` ran the window
+  buffer's proof tasks, not the whole set in `formal/`.
+- A `make signoff` from a fresh clone has not been run on release 1.2 (above), nor `signoff run --release` on its
+  configuration.
+- The block holds RVT cells (11 of 77,111), so an integrator's flat timing and stream-out need the kit's RVT Liberty
+  and GDS beside the LVT and SLVT ones (doc/, integration notes).
+
+`signoff/pending` is empty.
 
 Flat timing across a hierarchy does not apply, because `stettler` is one flat block.
 
@@ -127,10 +136,10 @@ Sign-off (hours, outside CI):
 
     make signoff SIGNOFF_ARGS=--record
 
-It builds every stage from the checkout to GDS, the hold ECO and the hand-off views, then runs `signoff run` on the
-hand-off's configuration and `make own-checks`, and fails if any of them fails. Release 1.1's database and GDS
-(`build/flow/results/asap7/stettler/eco/`) are the hand-off. Each stage is redone only when the content of its inputs
-changes. Other targets, by
+It builds every stage from the checkout to GDS, the hold ECO, the functional ECO and the hand-off views, then runs
+`signoff run` on the hand-off's configuration and `make own-checks`, and fails if any of them fails. Release 1.2's
+database and GDS (`build/flow/results/asap7/stettler/patch_final/`) are the hand-off. Each stage is redone only when
+the content of its inputs changes. Other targets, by
 stage: `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `final`, `eco`, `views`, and the reports
 `place-report`, `images` and `own-checks`. Results are under `build/flow/`, `build/views/`, `build/own/` and
 `build/signoff/`. The bench cases in `tests/cases/` are generated by `python3 model/make_cases.py`.
@@ -139,11 +148,12 @@ stage: `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `fina
 The functional ECO of release 1.2 has its own targets: `make eco-rtl` (the patched copy in `build/eco/rtl/`),
 `patch-synth`, `patch-eco` (the edit and placement on release 1.1's global route, one detailed route of every signal
 net on 12 threads, then fill, final report, hold repair and GDS, with a stamp each for the route and the stages after
-it), `signoff-patch`, `eco-tests` and `eco-formal`. `HANDOFF_RELEASE=1.2` on make's command line takes the views, the
-sign-off configuration (`signoff/stettler_patch.toml`) and the power-up test's RTL from the ECO; the default, 1.1,
-keeps release 1.1. The route modes that the stage no longer runs are kept in `eco/attempts/` outside the build: the
-incremental reroute on release 1.1's routed database runs at commit 95a748a (`make patch-eco`), and the route rebuilt
-in the edit session at commit ccb1378 (`make patch-eco PATCH_ROUTE_MODE=rebuild`).
+it), `signoff-patch`, `eco-tests` and `eco-formal`. `HANDOFF_RELEASE` (1.2 by default) picks the hand-off. At 1.2 the
+views, the sign-off configuration (`signoff/stettler_patch.toml`) and the power-up test's RTL come from the
+functional ECO, and at 1.1 from release 1.1 (`signoff/stettler.toml` and the frozen RTL). The route modes that the
+stage no longer runs are kept in `eco/attempts/`, outside the build: the incremental reroute on release 1.1's routed
+database runs at commit 95a748a (`make patch-eco`), and the route rebuilt in the edit session at commit ccb1378
+(`make patch-eco PATCH_ROUTE_MODE=rebuild`).
 
 ## Layout of the repository
 
