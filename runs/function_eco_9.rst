@@ -204,8 +204,10 @@ paragraph now gives these figures.
 Not done
 --------
 
-- ``make signoff`` ran in the working checkout, on stages built there from an empty build folder. A run from a fresh
-  clone, which rebuilds everything (about 5 hours here), was not made.
+- ``make signoff`` ran in the working checkout, on stages built there from an empty build folder, and again in a fresh
+  clone of 7fd774e whose build folder linked to that build, so that no stage was redone (SIGNOFF PASS, 29 passed, the
+  lock group not applicable in the clone, 15 of 15 own checks, ``function_eco_9/signoff_clone.txt``). A run from a
+  fresh clone that rebuilds every stage (about 5 hours here) was not made.
 - ``signoff drc`` ran on the default seed's 107 windows of release 1.2's GDS. The four further seeds of run 8 ran on
   release 1.1's GDS and were not repeated.
 - ``signoff run --release`` was not run on release 1.2's configuration.

@@ -13,8 +13,9 @@ The delivered layout is **release 1.2**, and it is signed off. One `make signoff
 cfef3cf gave **SIGNOFF PASS** from the ECO's sign-off configuration (`signoff/stettler_patch.toml`: 29 groups passed;
 antenna, rebuilt, levels, faults and record not applicable), and all 15 of our own checks passed, the power-up test
 on the patched RTL among them (runs/, Functional ECO, run 9). Every stage that it read had been built on this machine
-from an empty build folder, by `make eco` and `make patch-eco` with the same stage inputs. A `make signoff` from a
-fresh clone has not been run on release 1.2.
+from an empty build folder, by `make eco` and `make patch-eco` with the same stage inputs. `make signoff` in a fresh
+clone of commit 7fd774e, whose build folder linked to that build so that no stage was redone, gave SIGNOFF PASS
+again (29 passed, the lock group not applicable in the clone, the record group passing) with all 15 own checks.
 
 Release 1.2 is a functional ECO of release 1.1 (commit f0d5b20: run 5's routed database with run 6's hold ECO, RTL
 frozen at 907c798). Its RTL patch (`eco/rtl.patch`, applied by make to a copy) makes a frame start drop every
@@ -100,8 +101,8 @@ Open:
   release 1.1's GDS (runs/, Functional ECO, run 8), not on release 1.2's.
 - The mutant survivors' own proofs ran on the frozen RTL. On the patched copy, `make eco-formal` ran the window
   buffer's proof tasks, not the whole set in `formal/`.
-- A `make signoff` from a fresh clone has not been run on release 1.2 (above), nor `signoff run --release` on its
-  configuration.
+- No `make signoff` from a fresh clone has rebuilt the stages (about 5 hours here): the clone's run took them over
+  by content hash. `signoff run --release` has not been run on release 1.2's configuration.
 - The block holds RVT cells (11 of 77,111), so an integrator's flat timing and stream-out need the kit's RVT Liberty
   and GDS beside the LVT and SLVT ones (doc/, integration notes).
 
