@@ -171,7 +171,7 @@ Sign-off
 
 A first ``signoff run --only frozen,goals`` on the new database failed the frozen group's placement item on exactly the
 17 gates that the edit removes, and nothing else (cells added 18, removed 17, resized 3, moved 0, nets rerouted
-38,537). The ``[frozen]`` table now excepts those 17 by name. ``make signoff HANDOFF_RELEASE=1.2 SIGNOFF_ARGS=--record``
+38,537, ``function_eco_9/frozen_first.txt``). The ``[frozen]`` table now excepts those 17 by name. ``make signoff HANDOFF_RELEASE=1.2 SIGNOFF_ARGS=--record``
 at commit cfef3cf then built the views from the ECO's database and read them back (``function_eco_9/check_views.txt``),
 ran the ECO's configuration and the own checks (``function_eco_9/signoff_run.txt``, ``own_checks.txt``), and exited
 with status 0::
@@ -200,6 +200,12 @@ issue ``s_right`` was taken at 2 beats in 9 cycles. The case and the counting mo
 
 with ``bind stettler_tb fill_monitor u_fill_monitor ();`` in the monitor's file. The specification's fill and drain
 paragraph now gives these figures.
+
+CI
+--
+
+``.ci/run`` in a fresh clone with an empty HOME passed 15 of 15 steps on 2943c06 (the patch, the test and the stage
+before the release documents) and on 7fd774e (the release commit).
 
 Not done
 --------

@@ -82,7 +82,7 @@ Closed:
   flight, and `tests/reset/power_up.sh` passes on the delivered RTL in all five states. It fails on the frozen RTL
   in four, and on the left-row part of the patch alone in one (runs/, Functional ECO, run 9).
 - The functional ECO (`make patch-eco`): the edit on release 1.1's global route, one detailed route of every signal
-  net on release 1.1's placement and tree (0 violations, 5,339 s and 36.0 GB on 12 threads), the fill, the final
+  net on release 1.1's placement and tree (0 violations, 5,339 s and 36.0 GB on 12 threads; run 9, commit 5b3a6b4), the fill, the final
   report, the hold repair with its six corner and mode checks, and the GDS.
 - The hand-off views (`make views HANDOFF_RELEASE=1.2`) are built from release 1.2's database and read back: GDS,
   abstract LEF with the M7 bands, Liberty at SS and FF, netlist, SPEF at both corners and both modes' SDC.
@@ -94,7 +94,7 @@ Open:
 - The ECO stage mends hold only where a path has a cell to slow by a flavour swap. A miss that needs new cells and
   new wires has no incremental route: every incremental detailed route tried on this block failed (runs/, ECO stage,
   and Functional ECO, runs 7 and 8), and the functional ECO reroutes every signal net instead. Detailed routing takes
-  1.5 to 2 hours and about 35 GB, so only one runs at a time on this machine.
+  1.5 to 2 hours and about 35 GB (runs 8 and 9), so only one runs at a time on this machine.
 - The flow before the ECO still leaves `scan_in[*]` out of its hold margins, the cause of two of run 5's misses. A
   rerun from the clock tree with them added was not made.
 - `signoff drc` ran on 107 of the die's 532 windows of release 1.2's GDS (default seed). Four further seeds ran on
@@ -103,7 +103,7 @@ Open:
   buffer's proof tasks, not the whole set in `formal/`.
 - No `make signoff` from a fresh clone has rebuilt the stages (about 5 hours here): the clone's run took them over
   by content hash. `signoff run --release` has not been run on release 1.2's configuration.
-- The block holds RVT cells (11 of 77,111), so an integrator's flat timing and stream-out need the kit's RVT Liberty
+- The block holds RVT cells (11 of 77,111 in run 9, commit cfef3cf), so an integrator's flat timing and stream-out need the kit's RVT Liberty
   and GDS beside the LVT and SLVT ones (doc/, integration notes).
 
 `signoff/pending` is empty.
